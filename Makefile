@@ -33,12 +33,37 @@ ci-flow: lane-place
 
 ci-early: lane-place
 	$(MAKE) --no-print-directory lane-abstract
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth WFE_LANE_VIEWS=$(LANE_WORK)/abstract/base
 	signoff run signoff/wfe_lane.toml --early $(LANE_PLACED) -j 4 --out $(SIGNOFF_OUT)/wfe_lane.early
-	signoff run signoff/wfe.toml --early $(WFE_RESULTS)/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/wfe.early
+	signoff run signoff/wfe.toml -D views=base --early $(WFE_RESULTS)/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/wfe.early
 
 include flow/wfe_lane/rules.mk
 -include flow/wfe/rules.mk
+include scripts/scan_shift.mk scripts/flat_timing.mk scripts/layout_figures.mk
+
+# Full sign-off
+# Rebuilds the partition to GDS and its views, then the top to GDS, runs signoff on both levels with every
+# check, mode and corner, and then the project's own scripts. Every step runs even when an earlier check
+# fails, so that one run lists every miss; the target fails if any did. Results: build/signoff/summary.txt.
+SIGNOFF_STEPS = signoff-lane signoff-top reset-sim scan-sim flat-timing layout-figures tm2-spacing
+
+.PHONY: signoff signoff-build signoff-lane signoff-top
+signoff:
+	$(MAKE) --no-print-directory lane-place LANE_VARIANT=$(LANE_ROUTE_VARIANT)
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-final
+	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/summary.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$step: $$result ($$(tail -1 $(SIGNOFF_OUT)/$$step.log))" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	done; \
+	! grep -q ': FAIL' $(SIGNOFF_OUT)/summary.txt
+
+signoff-lane:
+	signoff run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane
+
+signoff-top:
+	signoff run signoff/wfe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe
 
 # Four-state reset simulation of the whole top in Icarus, with the kit's cell and SRAM models
 RESET_SIM := $(BUILD)/reset_sim

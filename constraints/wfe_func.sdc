@@ -17,11 +17,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks aclk]
 
 # Mode
 # test_mode only moves every reset net to the pin, so the functional mode holds it low.
-# scan_en is held low as well at sign-off. The flow sets WFE_FLOW_SDC and leaves both free, so that placement
-# and repair also see the shift paths and the reset bypass.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is held low as well at sign-off. The flow sets WFE_FLOW_SDC and leaves it free, so that hold repair
+# also sees the shift paths. scan_en is static in capture and shift runs at 25 MHz, so its setup paths at this
+# clock are not real, and sign-off times them in the shift mode.
 if {![info exists ::env(WFE_FLOW_SDC)]} {
-  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads

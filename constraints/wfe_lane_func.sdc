@@ -53,7 +53,7 @@ set_output_delay {*}$outside -max $output_late [get_ports chain_out_*]
 set_output_delay {*}$outside -min 0.0 [get_ports chain_out_*]
 
 # Scan ports, timed in capture
-set_input_delay {*}$outside -max $input_late [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $input_late [get_ports scan_in*]
 set_input_delay {*}$outside -min $input_early [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $output_late [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
@@ -61,5 +61,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Reset
 # rst_n comes from a register that the top places beside the partition, so its release is timed like any other
 # input, with recovery and removal checked at every register that it clears.
-set_input_delay {*}$outside -max $input_late [get_ports rst_n]
 set_input_delay {*}$outside -min $input_early [get_ports rst_n]
+
+# Wide inputs
+# scan_en and rst_n each reach about 3,000 register pins, and their hold budget needs about 0.4 ns of delay at the
+# fast corner on the branches near the pins. The clock gates' test enables and the far recovery checks on the
+# same nets leave no setup room for it at 60%, so the top gets 40% of the period on these two. Both come from
+# a single register or port at the top (u_laneN_rst, the scan_en pin), and scan_en is held low in capture there.
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_en rst_n}]

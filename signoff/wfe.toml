@@ -4,6 +4,10 @@ include = "signoff/wfe.limits.toml"
 design = "designs/wfe.json"
 patience = 4
 
+# Partition views: the routed partition's, or the placed one's in CI (-D views=base)
+[vars]
+views = "route"
+
 [files]
 synth = "build/wfe/results/ihp-sg13g2/wfe/base/1_2_yosys.v"
 odb = "build/wfe/results/ihp-sg13g2/wfe/base/6_final.odb"
@@ -17,9 +21,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "wfe_lane"
-lef = "build/wfe_lane/abstract/base/wfe_lane.lef"
-gds = "build/wfe_lane/results/ihp-sg13g2/wfe_lane/base/6_final.gds"
-lib = { slow = "build/wfe_lane/abstract/base/wfe_lane_slow.lib", fast = "build/wfe_lane/abstract/base/wfe_lane_fast.lib", typical = "build/wfe_lane/abstract/base/wfe_lane_typ.lib" }
+lef = "build/wfe_lane/abstract/$views/wfe_lane.lef"
+gds = "build/wfe_lane/abstract/$views/6_final.gds"
+lib = { slow = "build/wfe_lane/abstract/$views/wfe_lane_slow.lib", fast = "build/wfe_lane/abstract/$views/wfe_lane_fast.lib", typical = "build/wfe_lane/abstract/$views/wfe_lane_typ.lib" }
 
 [[mode]]
 name = "func"
@@ -42,3 +46,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, released by the two-stage synchronizer u_rst_sync"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"

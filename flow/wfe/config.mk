@@ -17,7 +17,7 @@ export OR_SEED = 1
 # The partition's GDS joins at the final stage.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-WFE_LANE_VIEWS ?= $(WFE_ROOT)/build/wfe_lane/abstract/base
+WFE_LANE_VIEWS ?= $(WFE_ROOT)/build/wfe_lane/abstract/route
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(WFE_LANE_VIEWS)/wfe_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(WFE_LANE_VIEWS)/wfe_lane_slow.lib
@@ -91,7 +91,29 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {900 900}
 # as in OpenROAD issue 10677, so the stock optimization after legalization is off.
 export ENABLE_DPO = 0
 
+# Clock tree
+# clock_tree.tcl builds the H-tree and the taps, and hands the tap nets and the nets behind clock gates to the
+# tree builder (CTS_ARGS). Clusters of 8 keep to the kit's fanout limit.
+export PRE_CTS_TCL = $(WFE_FLOW_DIR)/clock_tree.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# The tap balance and timing repair follow in post_cts.tcl, after the SDC has been read again against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WFE_FLOW_DIR)/post_cts.tcl
+export WFE_TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(WFE_FLOW_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Plain fill only: the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # Stage inputs that ORFS does not track
 WFE_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(WFE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(WFE_FLOW_DIR)/reset_tree.tcl
+$(WFE_STAGES)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(WFE_FLOW_DIR)/scan_replace.tcl $(WFE_FLOW_DIR)/plan.tcl
+$(WFE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(WFE_FLOW_DIR)/reset_tree.tcl $(WFE_FLOW_DIR)/scan_stitch.tcl
 $(WFE_STAGES)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(WFE_FLOW_DIR)/join_regions.tcl
+$(WFE_STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(WFE_FLOW_DIR)/clock_balance.tcl $(WFE_FLOW_DIR)/join_regions.tcl
+$(WFE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(WFE_FLOW_DIR)/partition_antennas.tcl

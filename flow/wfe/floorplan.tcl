@@ -1,3 +1,6 @@
+# Scan flops first, so that the plan measures the units with them
+source [file join [file dirname [info script]] scan_replace.tcl]
+
 # Die and core from the floorplan geometry
 source [file join [file dirname [info script]] plan.tcl]
 

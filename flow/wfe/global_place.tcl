@@ -1,5 +1,9 @@
 # After global placement
 
+# Scan chains, stitched on the placed flops
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+
 # Reset tree, built while the placement parasitics are still current
 source [file join [file dirname [info script]] reset_tree.tcl]
 

@@ -135,7 +135,26 @@ while {$progress} {
   set rest {}
   foreach entry $on_region {
     lassign $entry inst group box
-    if {$group in [connected_groups $inst]} {
+    set groups [connected_groups $inst]
+    if {$group in $groups} {
+      $group addInst $inst
+      lappend moves [move_into $inst $box]
+      incr joined([$group getName])
+      incr progress
+      continue
+    }
+
+    # On another region's rows, such as a tree buffer at the edge between two regions: the nearest region of
+    # its driver and loads within reach
+    set box NULL
+    foreach candidate $groups {
+      set candidate_box [nearest_box $inst $candidate $reach_x $reach_y]
+      if {$candidate_box ne "NULL" && ($box eq "NULL" || [distance $inst $candidate_box] < [distance $inst $box])} {
+        set group $candidate
+        set box $candidate_box
+      }
+    }
+    if {$box ne "NULL"} {
       $group addInst $inst
       lappend moves [move_into $inst $box]
       incr joined([$group getName])

@@ -54,8 +54,10 @@ proc split_reset_net {net points levels fanout cells} {
     set pins [lmap point $group {lindex $point 2}]
     set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    # Nets and buffers take different prefixes: a SPEF node such as reset_tree_1_4594:0 would otherwise also name
+    # a pin of the buffer reset_tree_1_4594.
     set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
-      -buffer_name reset_tree_${levels}_ -net_name reset_tree_${levels}_]
+      -buffer_name reset_tree_${levels}_ -net_name reset_net_${levels}_]
     join_region $buffer $pins
     lappend buffers $levels $buffer
     if {$levels > 1} {

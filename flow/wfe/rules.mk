@@ -7,7 +7,7 @@ WFE_VARIANT ?= base
 WFE_RESULTS := $(WFE_WORK)/results/ihp-sg13g2/wfe/$(WFE_VARIANT)
 WFE_REPORTS := $(WFE_WORK)/reports/ihp-sg13g2/wfe/$(WFE_VARIANT)
 WFE_LOGS := $(WFE_WORK)/logs/ihp-sg13g2/wfe/$(WFE_VARIANT)
-WFE_LANE_VIEWS ?= $(WFE_ROOT_DIR)/build/wfe_lane/abstract/base
+WFE_LANE_VIEWS ?= $(WFE_ROOT_DIR)/build/wfe_lane/abstract/route
 WFE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(WFE_CONFIG) WORK_HOME=$(WFE_WORK) \
   FLOW_VARIANT=$(WFE_VARIANT) WFE_LANE_VIEWS=$(WFE_LANE_VIEWS) NUM_CORES=4 $(if $(WFE_RTL),WFE_RTL="$(WFE_RTL)")
 
@@ -17,7 +17,8 @@ WFE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(WFE_
 WFE_LANE_FILES = $(addprefix $(WFE_LANE_VIEWS)/,wfe_lane.lef wfe_lane_slow.lib wfe_lane_fast.lib wfe_lane_typ.lib)
 
 top-views:
-	$(if $(filter-out $(wildcard $(WFE_LANE_FILES)),$(WFE_LANE_FILES)),$(MAKE) --no-print-directory lane-place lane-abstract)
+	$(if $(filter-out $(wildcard $(WFE_LANE_FILES)),$(WFE_LANE_FILES)),$(MAKE) --no-print-directory \
+	  $(if $(filter %/abstract/base,$(WFE_LANE_VIEWS)),lane-place lane-abstract,lane-views))
 	@for view in $(WFE_LANE_FILES); do test -f $$view || { echo "top: missing partition view $$view"; exit 1; }; done
 
 top-synth: top-views
@@ -67,3 +68,17 @@ top-image:
 	klayout -zz -rd placed=$(WFE_RESULTS)/3_3_place_gp.def -rd lefs="$(WFE_IMAGE_LEFS)" \
 	  -rd layer_map=$(WFE_PLATFORM)/sg13g2.map -rd lyp=$(WFE_PLATFORM)/sg13g2.lyp \
 	  -rd png=$(WFE_REPORTS)/wfe_place.png -r $(WFE_ROOT_DIR)/flow/wfe/place_image.py
+
+# Clock tree, routing and GDS
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-detail-place
+	$(WFE_ORFS) $(WFE_RESULTS)/4_1_cts.odb
+
+top-grt: top-cts
+	$(WFE_ORFS) $(WFE_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(WFE_ORFS) route
+
+top-final: top-route
+	$(WFE_ORFS) finish

@@ -15,13 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # reach TopMetal1 through via stacks and the Metal5 stripes join them there. A Metal5 stripe over a rail blocks
 # that rail's stacks and leaves it unconnected (PDN-0179), so each stripe lies midway between two rails, 1.4 um
 # wide to keep clear of their stacks. The pitch is ten rows, so every VDD stripe sits between the same pair.
+# The offset gives the first stripe's centre line.
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set metal5_width 1.4
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing [expr {$row_height - $metal5_width}] \
-  -pitch [expr {10 * $row_height}] -offset [expr {2.5 * $row_height - $metal5_width / 2}]
+  -pitch [expr {10 * $row_height}] -offset [expr {2.5 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

@@ -96,3 +96,21 @@ lane-route: lane-grt
 
 lane-final: lane-route
 	$(LANE_ROUTE_ORFS) finish
+
+# Views of the routed partition for the top: LEF, one Liberty view per corner from the final database and its
+# parasitics (each corner in a session of its own, from the SDC without its driving cells), the mean register
+# clock arrival per corner, and the GDS
+LANE_ROUTE_VIEWS = $(LANE_WORK)/abstract/$(LANE_ROUTE_VARIANT)
+
+.PHONY: lane-views
+lane-views: lane-final
+	mkdir -p $(LANE_ROUTE_VIEWS)
+	grep -v '^set_driving_cell' $(ROOT)/constraints/wfe_lane_func.sdc > $(LANE_ROUTE_VIEWS)/wfe_lane_views.sdc
+	for view in slow:slow fast:fast typ:typical; do \
+	  corner=$${view%%:*}; \
+	  SIGNOFF_ROLE=$${view#*:} $(LANE_ROUTE_ORFS) run RUN_SCRIPT=$(LANE_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    ABSTRACT_ODB=$(LANE_ROUTE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(LANE_ROUTE_RESULTS)/6_final.spef \
+	    ABSTRACT_SDC=$(LANE_ROUTE_VIEWS)/wfe_lane_views.sdc \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(LANE_ROUTE_VIEWS) || exit 1; \
+	done
+	cp $(LANE_ROUTE_RESULTS)/6_final.gds $(LANE_ROUTE_VIEWS)/6_final.gds

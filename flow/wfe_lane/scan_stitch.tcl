@@ -63,17 +63,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[[lindex $entry 2] findITerm Q] getNet]
   }
 
-  # The RTL ties scan_out low, so the tie cell gives way to the chain's last flop
+  # The RTL ties scan_out low, so the tie cell gives way to the chain's last flop. A port without a buffer
+  # gets one, because buffer_ports skipped the tied port.
   set feed [output_feed "scan_out\[$chain\]"]
   set old [$feed getNet]
-  $feed disconnect
-  $feed connect $previous
-  if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
+  foreach iterm [$old getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if {[string match *dbBTerm* $feed]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $old
+    set pin [[lindex [$feed getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $feed disconnect
+    $feed connect $previous
+    if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 0} {
       odb::dbNet_destroy $old
     }
   }
 }
 utl::report "Scan chains: $chains of up to $length flops over [llength $ordered] scan flops"
+global_connect

@@ -1,0 +1,274 @@
+# Flat timing of the top and its partitions in one OpenSTA session, for one mode and corner
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+proc fail {message} {
+  puts "FLAT ERROR $message"
+  exit 1
+}
+
+# Inputs
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set sdc_file $::env(FLAT_SDC)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set lane_netlist $::env(FLAT_LANE_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set lane_spef $::env(FLAT_LANE_SPEF)
+set top_module [env_or FLAT_TOP_MODULE wfe]
+set lane_module [env_or FLAT_LANE_MODULE wfe_lane]
+set partitions [env_or FLAT_PARTITIONS {u_lane0 u_lane1 u_lane2 u_lane3}]
+set path_count [env_or FLAT_PATH_COUNT 5]
+set tap_clock [env_or FLAT_CLOCK clk]
+
+# The SRAMs have no -40 C view, so the fast corner takes the -55 C one.
+set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+set stdcell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set libraries [list \
+  $stdcell_dir/sg13g2_stdcell_$corner.lib \
+  $sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib \
+  $sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib]
+
+foreach file [concat $libraries [list $sdc_file $top_netlist $lane_netlist $top_spef $lane_spef]] {
+  if {![file readable $file]} { fail "missing input $file" }
+}
+puts "FLAT SESSION $mode $corner"
+
+# Libraries and netlists
+foreach library $libraries { read_liberty $library }
+read_verilog $top_netlist
+read_verilog $lane_netlist
+link_design $top_module
+
+# Every partition instance must link to the partition netlist, not to a black box.
+foreach name $partitions {
+  set instance [get_cells -quiet $name]
+  if {$instance eq ""} { fail "no instance $name in $top_module" }
+  if {[get_property $instance ref_name] ne $lane_module} { fail "$name is a [get_property $instance ref_name], not a $lane_module" }
+  if {![get_property $instance is_hierarchical]} { fail "$name did not link to the netlist of $lane_module" }
+}
+set leaf_count 0
+set unlinked {}
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical]} continue
+  incr leaf_count
+  if {[get_property $instance liberty_cell] eq ""} { lappend unlinked [get_full_name $instance] }
+}
+puts "FLAT LINK leaf_cells $leaf_count unlinked [llength $unlinked]"
+foreach name [lrange $unlinked 0 9] { puts "FLAT UNLINKED $name" }
+
+# Parasitics
+read_spef $top_spef
+foreach name $partitions { read_spef -path $name $lane_spef }
+
+# A driver without parasitics passes only when its net has no load (unused ports, the tree's dummy loads).
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set unannotated {}
+set partial {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partly]} {
+    set section [expr {$partly eq "" ? "none" : "partial"}]
+    continue
+  }
+  if {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$section eq "none"} { lappend unannotated $driver } else { lappend partial $driver }
+  }
+}
+if {$section eq ""} { fail "report_parasitic_annotation gave no summary" }
+set port_pins {}
+set iterator [[sta::top_instance] pin_iterator]
+while {[$iterator has_next]} {
+  set pin [$iterator next]
+  dict set port_pins [get_full_name $pin] $pin
+}
+$iterator finish
+set loaded {}
+foreach driver $unannotated {
+  if {[dict exists $port_pins $driver]} {
+    set pin [dict get $port_pins $driver]
+  } else {
+    set pin [get_pins -quiet $driver]
+  }
+  if {$pin eq ""} { fail "unannotated driver $driver not found" }
+  set loads 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} { incr loads [expr {[[$edges next] role] eq "wire"}] }
+    $edges finish
+  }
+  if {$loads} { lappend loaded $driver }
+}
+puts "FLAT ANNOTATION unloaded [expr {[llength $unannotated] - [llength $loaded]}] unannotated [llength $loaded] partial [llength $partial]"
+foreach driver [lrange $loaded 0 9] { puts "FLAT UNANNOTATED $driver" }
+foreach driver [lrange $partial 0 9] { puts "FLAT PARTIAL $driver" }
+
+# Constraints
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Whole design, by check
+proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }
+foreach check {setup hold recovery removal} {
+  set check_worst($check) ""
+  set check_total($check) 0.0
+  set check_count($check) 0
+}
+foreach side {max min} {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    set role [$end check_role]
+    set check [switch -glob -- $role {
+      *setup* { list setup } *hold* { list hold } recovery { list recovery } removal { list removal }
+      default { expr {$side eq "max" ? "setup" : "hold"} }
+    }]
+    set slack [$end slack]
+    if {$check_worst($check) eq "" || $slack < $check_worst($check)} {
+      set check_worst($check) $slack
+      set check_end($check) [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    incr check_count($check)
+    if {$slack < 0} { set check_total($check) [expr {$check_total($check) + $slack}] }
+  }
+}
+foreach check [lsort [array names check_worst]] {
+  if {$check_worst($check) eq ""} {
+    puts "FLAT CHECK $check endpoints 0 wns none tns 0.0000"
+    continue
+  }
+  lassign $check_end($check) from to
+  puts "FLAT CHECK $check endpoints $check_count($check) wns [ns $check_worst($check)] tns [ns $check_total($check)] from $from to $to"
+}
+
+# Paths across the partition boundaries
+proc owner {name partitions} {
+  foreach partition $partitions {
+    if {[string first "$partition/" $name] == 0} { return $partition }
+  }
+  return top
+}
+set boundary_in {}
+set boundary_out {}
+foreach name $partitions {
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "$name/$tap_clock"} { lappend boundary_in $pin }
+    if {[get_property $pin direction] eq "output"} { lappend boundary_out $pin }
+  }
+}
+puts "FLAT BOUNDARY inputs [llength $boundary_in] outputs [llength $boundary_out]"
+
+# Each path through a partition output or input is classed by where it starts and ends, and the worst path of
+# each start and end pair is kept. Several paths per endpoint are asked for, so that a path of one class does
+# not hide one of another class at the same register.
+foreach side {max min} {
+  set classes($side) {}
+  foreach through [list $boundary_out $boundary_in] {
+    set ends [sta::find_timing_paths -path_delay $side -through $through -group_path_count 100000000 \
+      -endpoint_path_count 8 -unique_paths_to_endpoint]
+    foreach end $ends {
+      if {[$end is_unconstrained]} continue
+      set start [get_property $end startpoint]
+      set finish [get_property $end endpoint]
+      set from [owner [get_full_name $start] $partitions]
+      set to [owner [get_full_name $finish] $partitions]
+      if {$from eq "top" && $to eq "top"} {
+        set class top_through_partition
+      } elseif {$from eq "top"} {
+        set class top_to_partition
+      } elseif {$to eq "top"} {
+        set class partition_to_top
+      } elseif {$from ne $to} {
+        set class partition_to_partition
+      } else {
+        set class partition_to_itself
+      }
+      set slack [$end slack]
+      set key [list $class [get_full_name $start] [get_full_name $finish]]
+      if {[dict exists $classes($side) $key] && [lindex [dict get $classes($side) $key] 0] <= $slack} continue
+      dict set classes($side) $key [list $slack {*}[lrange $key 1 2] [string map {" " _} [$end check_role]]]
+    }
+  }
+}
+foreach side {max min} {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  foreach class {partition_to_partition partition_to_top top_to_partition partition_to_itself top_through_partition} {
+    set paths {}
+    dict for {key path} $classes($side) {
+      if {[lindex $key 0] eq $class} { lappend paths $path }
+    }
+    if {![llength $paths]} {
+      puts "FLAT CLASS $check $class paths 0 wns none"
+      continue
+    }
+    set paths [lsort -real -index 0 $paths]
+    puts "FLAT CLASS $check $class paths [llength $paths] wns [ns [lindex $paths 0 0]]"
+    foreach path [lrange $paths 0 [expr {$path_count - 1}]] {
+      lassign $path slack from to role
+      puts "FLAT PATH $check $class [ns $slack] $role $from $to"
+    }
+  }
+}
+
+# Clock sinks: every register and SRAM clock pin, except the clock gates, whose outputs carry the clock on
+proc is_clock_gate {instance} {
+  foreach pin [get_pins -quiet -of_objects $instance -filter "direction == output"] {
+    if {[sta::is_clock $pin]} { return 1 }
+  }
+  return 0
+}
+set sinks {}
+set sram_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {![is_clock_gate [get_cells -of_objects $pin]]} { dict set sinks [get_full_name $pin] $pin }
+}
+foreach instance [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[sta::is_clock $pin]} { dict set sinks [get_full_name $pin] $pin; incr sram_pins }
+  }
+}
+set arrivals {}
+set missing 0
+dict for {name pin} $sinks {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e6} { incr missing; continue }
+  lappend arrivals [list $late $early $name]
+}
+puts "FLAT SINKS count [llength $arrivals] sram_pins $sram_pins without_clock $missing"
+set groups {}
+foreach arrival $arrivals {
+  dict incr groups [owner [lindex $arrival 2] $partitions]
+}
+dict for {group count} $groups { puts "FLAT SINKGROUP $group $count" }
+if {![llength $arrivals]} { fail "no clock reaches any register" }
+set by_late [lsort -real -index 0 $arrivals]
+set by_early [lsort -real -index 1 $arrivals]
+lassign [lindex $by_late end] late_max - late_max_pin
+lassign [lindex $by_late 0] late_min - late_min_pin
+lassign [lindex $by_early 0] - early_min early_min_pin
+puts "FLAT INSERTION max [format %.4f $late_max] $late_max_pin min [format %.4f $late_min] $late_min_pin"
+puts "FLAT SKEW late [format %.4f [expr {$late_max - $late_min}]] early_to_late [format %.4f [expr {$late_max - $early_min}]] $early_min_pin"
+
+# Taps: the partition's clock pin has no timing node of its own, so its arrival is read at the leaf pins that
+# the pin's net reaches inside the partition (the partition's first clock buffer).
+foreach name $partitions {
+  set net [get_nets -quiet $name/$tap_clock]
+  if {$net eq ""} { fail "no net $name/$tap_clock" }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    if {[owner [get_full_name $pin] $partitions] ne $name} continue
+    lappend loads [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]]
+  }
+  if {![llength $loads]} { fail "$name/$tap_clock reaches no leaf pin inside $name" }
+  lassign [lindex [lsort -real -index 0 $loads] 0] late early pin
+  puts "FLAT TAP $name late [format %.4f $late] early [format %.4f $early] loads [llength $loads] at $pin"
+}
+
+puts "FLAT END"
