@@ -12,7 +12,7 @@ export FLOW_HOME PYTHON_EXE
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 5
 # Checks that CI runs on every landing
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test ci-flow ci-bench ci-bench-wfe ci-bench-lane ci-early
 

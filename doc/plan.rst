@@ -425,19 +425,25 @@ is not declared. The gate sits by the clock root, so its own clock arrives
 early, and the aclk tree behind it is built to the same sink arrival as
 clk.
 
-The clock enters at the south-west corner. A buffered trunk on TopMetal1
-and Metal5 runs north along the inner edge of the west band and then east
-along the horizontal channel to the centre of the quad, about 3 mm in all.
-From the centre a symmetric H-tree runs north and south along the vertical
-channel, and each end branches east and west to the two partition clock
-pins there. The four pins are mirror images about the centre, so their
-arrivals lie within 150 ps at both corners. Branches for the top's
-own sinks leave the tree at the ends of the vertical channel (south and
-north bands), at the centre (east band) and on the trunk (west band), and
-the flow's tree builder builds below each tap to land the top's sinks at
-the partitions' mean register arrival. The tree script places its buffers
-at points computed from the frozen floorplan and finds every object by
-query.
+The clock enters at the south-west corner. ``flow/wfe/clock_tree.tcl``
+builds the tree ahead of the flow's tree builder, from positions that it
+computes from the floorplan. A trunk of ``sg13g2_buf_16`` buffers, at most
+500 um apart, runs east along the pin strip under the control strip, north
+up the strip's centre line and east along the horizontal channel to the
+centre of the quad, 3.1 mm in all. From the centre a symmetric tree runs
+north and south along the vertical channel, with a buffer halfway and a
+node at each end, and each node drives the two partition clock pins there.
+The four pins are mirror images about the centre. Four taps serve the
+top's own sinks, chosen by position: the west tap leaves the trunk where it
+turns east, the east tap leaves the centre along the horizontal channel,
+and the south and north taps leave the two nodes. The flow's tree builder
+works only below the taps and on the nets behind the clock gates. After
+the tree, ``clock_balance.tcl`` adds buffers ahead of each tap until its
+sinks' mean arrival at the slow corner reaches the partitions' mean
+register arrival, which the partition views record. The router takes every
+net of the clock network, the leaves too, as a clock net, and holding them
+all on Metal5 and TopMetal1 overflowed TopMetal1, so the tree's nets share
+the signal layers for now.
 
 .. list-table:: Insertion delay, slow corner (planned)
    :header-rows: 1
@@ -605,6 +611,16 @@ four chains out as ports, and the flow stitches them. A lockup latch
 branch to another, that is at each hop between partitions and where the
 top's segment begins. Scan hops between partitions are hold-checked with
 the same budget as the functional hops.
+
+As built, the top's 6,389 scan flops are split into four segments of
+1,597 or 1,598 flops, grouped by clock net (clk and the nets behind the 41
+clock gates), with each gated group kept whole on one chain and ordered by
+position. A lockup latch sits at each of the three hops between partitions,
+where the top's segment begins, and at every change of clock net inside the
+segment: 57 latches in all (30, 19, 4 and 4 on chains 0 to 3). With 758
+flops in each partition chain, the top's chains are 4,629 or 4,630 flops
+long. The reset synchronizer and the six partition and band reset
+registers stay plain ``sg13g2_dfrbpq`` flops.
 
 Power
 -----

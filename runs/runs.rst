@@ -100,3 +100,13 @@ overflow and DRC are not reached before routing, so those columns say so.
      - 0
      - 412 (M5.b)
      - 350,464 (17,459 cells)
+   * - `lane_route <lane_route.rst>`_
+     - wfe_lane
+     - ef198fd
+     - GDS, SIGNOFF PASS (recorded)
+     - +0.162
+     - 0
+     - +0.064 at fast
+     - 0
+     - 0
+     - 341,617 (16,907 cells)

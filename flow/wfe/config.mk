@@ -104,6 +104,11 @@ export WFE_TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+# Global routing still overflows, over the quad where the partitions leave only Metal5 and beside the turned
+# waveform SRAMs, so it stops after 10 rounds and hands its result to detailed routing, which stops after 8,
+# so that the first pass reaches GDS and shows every class of violation.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
 export PRE_GLOBAL_ROUTE_TCL = $(WFE_FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

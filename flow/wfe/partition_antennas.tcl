@@ -14,7 +14,12 @@ foreach mterm [$::diode_master getMTerms] {
 
 proc place_diode {name net x y} {
   set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+
+  # The clock tree's own nets are dont_touch against repair, which a diode does not change
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm $::diode_pin] connect $net
+  $net setDoNotTouch $held
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }

@@ -104,12 +104,13 @@ namespace eval plan {
   variable channel_y [snap $channel_limit $track_y]
 
   # Fixed gaps
-  # wave_gap: between the facing pin edges of the two waveform columns of a band, for their registers
+  # wave_gap: between the facing pin edges of the two waveform columns of a band, for their registers. At 80 um,
+  #   global routing overflowed along the two edges, which carry about 1,400 SRAM pins.
   # band_gap: between the east band's inner column and the quad, for the upper lane's feed and writeback
   # lane_strip: lane registers of u_lane0 and u_lane1 under the quad
   # north_band: lane registers of u_lane2 and u_lane3, alignment and the north output registers
   # corridor: between the two macros of each stream row, for the fb_* pins and the lane feed
-  variable wave_gap 80.0
+  variable wave_gap 160.0
   variable band_gap 40.0
   variable lane_strip 50.0
   variable north_band 110.0

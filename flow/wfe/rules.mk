@@ -77,8 +77,10 @@ top-cts: top-detail-place
 top-grt: top-cts
 	$(WFE_ORFS) $(WFE_RESULTS)/5_1_grt.odb
 
+# Detailed routing takes most of the run, so it gets more threads, always the same number
+WFE_ROUTE_CORES ?= 12
 top-route: top-grt
-	$(WFE_ORFS) route
+	$(subst NUM_CORES=4,NUM_CORES=$(WFE_ROUTE_CORES),$(WFE_ORFS)) route
 
 top-final: top-route
 	$(WFE_ORFS) finish

@@ -99,7 +99,8 @@ lane-final: lane-route
 
 # Views of the routed partition for the top: LEF, one Liberty view per corner from the final database and its
 # parasitics (each corner in a session of its own, from the SDC without its driving cells), the mean register
-# clock arrival per corner, and the GDS
+# clock arrival per corner, and the GDS. The LEF's Metal5 obstruction is the partition's real Metal5, so that
+# the top can route over it.
 LANE_ROUTE_VIEWS = $(LANE_WORK)/abstract/$(LANE_ROUTE_VARIANT)
 
 .PHONY: lane-views
@@ -114,3 +115,4 @@ lane-views: lane-final
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(LANE_ROUTE_VIEWS) || exit 1; \
 	done
 	cp $(LANE_ROUTE_RESULTS)/6_final.gds $(LANE_ROUTE_VIEWS)/6_final.gds
+	$(PYTHON_EXE) $(LANE_FLOW)/open_metal5.py $(LANE_ROUTE_VIEWS)/wfe_lane.lef $(LANE_ROUTE_VIEWS)/6_final.gds
