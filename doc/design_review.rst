@@ -69,7 +69,7 @@ run marked planned does not exist yet.
      - With ``test_mode`` high every reset net follows ``rst_n``, the
        reset registers stay off the chains, and shift holds ``test_mode``
        and ``rst_n`` at 1.
-     - scan shift simulation (planned)
+     - scan shift simulation (runs/top_route.rst: all four top chains shift, with the reset registers off them)
    * - R6
      - ``fb_rd_sof`` is looked at only in error recovery. After a reset of
        the engine alone in mid-frame, or with a DMA frame one line short,
@@ -116,7 +116,7 @@ run marked planned does not exist yet.
      - The hop budget counts 5% of both unshared branches, the tap spread
        and the hold uncertainty, and the partition builds the delay into
        its input side.
-     - flat timing (planned), both modes and corners
+     - flat timing, both modes and corners (runs/top_route.rst: partition-to-partition hold +0.97 ns at fast)
    * - S1
      - An active slot adopts the next update's target. The host writes a
        new target into an owned pixel's word, the slot finishes its
@@ -149,7 +149,7 @@ run marked planned does not exist yet.
        integration notes give the arrival per corner. The aclk gate sits by
        the clock root, so its early edge gives ``aclk_phase`` about 4 ns of
        hold margin at slow.
-     - flat timing (planned), axi (aclk phase)
+     - axi (aclk phase); flat timing was run on the first route but its setup result is dominated by routing misses (runs/top_route.rst)
    * - S4
      - The hop hold budget left out clock skew inside the partitions. A
        port register can sit anywhere in its partition's skew, which
@@ -158,5 +158,6 @@ run marked planned does not exist yet.
      - Each partition's port registers are placed within 100 ps of its
        mean register arrival, and the hop budget adds 2 x 0.10 ns, 0.70 ns
        at slow and 0.60 ns at fast.
-     - flat timing (planned), sign-off of both levels (skew at port
-       registers)
+     - sign-off of wfe_lane: port registers lie within 0.16 ns of the
+       mean, more than the 0.10 ns that the budget assumes; flat timing
+       still meets hold on every partition hop (runs/top_route.rst)

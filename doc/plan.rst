@@ -18,7 +18,7 @@ four 512x64 stream buffers. We plan about 17,000 cells per partition and
 15,000 of the top's own, 83,000 in all. Ports, registers and protocols are
 given in the Cerredo-WFE interface. This document explains how the engine
 works, derives its sizes and margins, and gives the floorplan and clocking.
-Nothing has been built yet, so every figure here is planned or estimated,
+Figures are planned or estimated unless the text says they are as built,
 and the outlines are fixed at RTL freeze.
 
 Frame timing
@@ -762,6 +762,16 @@ quad, with the table builder fenced at its north end. The two bands'
 waveform registers are fenced between each band's facing SRAM pin edges, so
 the east band's 64-bit builder word reaches the builder along the north
 band and not through the channels. The die is then 3123.84 x 2593.08 um.
+
+Two more changes came with scan and the first route. The plan measures the
+units after scan replacement, which makes the stream and control areas 16%
+and 19% larger, and the gap between each band's facing SRAM columns is
+160 um, because at 80 um global routing overflowed along the two pin edges
+with about 1,400 SRAM pins. The die is 3339.36 x 2649.78 um and the core
+3272.16 x 2581.74 um. The partition's abstract blocks only its own Metal5
+shapes, so the top routes east-west on Metal5 over the quad. Nothing can
+cross a partition north-south, since the partitions route signals on
+Metal2 to Metal4.
 
 Sign-off levels
 ---------------

@@ -110,3 +110,13 @@ overflow and DRC are not reached before routing, so those columns say so.
      - 0
      - 0
      - 341,617 (16,907 cells)
+   * - `top_route <top_route.rst>`_
+     - wfe
+     - this record's commit
+     - GDS, full sign-off run (fails)
+     - -5.667 (extracted)
+     - -551.4 (flat)
+     - -0.566 at fast
+     - 27,457
+     - 4,670 router markers
+     - 810,982 (41,028 cells)

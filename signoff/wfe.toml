@@ -52,3 +52,14 @@ reason = "asynchronous reset pin, released by the two-stage synchronizer u_rst_s
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# AXI4-Lite: registers are 32-bit words, and the only responses are OKAY and SLVERR
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte address bits below a 32-bit register word; every access is a whole word"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the engine answers OKAY (00) or SLVERR (10) only, so the low response bit is always 0"

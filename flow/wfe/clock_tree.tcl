@@ -240,8 +240,10 @@ foreach name $::clock_tree_nets {
 global_connect
 utl::info FLW 934 "clock tree: [llength $trunk] trunk buffers, [llength $::clock_tree_nets] tree nets, [llength $tap_nets] nets for the tree builder"
 
+# No non-default rule on the tree's nets: with the rule, global routing over the quad, which overflows, gave
+# up the rule a few nets at a time and started its rounds again each time.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
-  -clk_nets [join $tap_nets]]
+  -apply_ndr none -clk_nets [join $tap_nets]]
 
 # The stock stage legalizes right after the tree builder, so the new tree buffers join their regions first
 set ::wfe_join_regions [file join [file dirname [info script]] join_regions.tcl]

@@ -109,9 +109,14 @@ export HOLD_SLACK_MARGIN = 0.05
 # so that the first pass reaches GDS and shows every class of violation.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
+# Repair after global routing reroutes every net it touches, which is slow while routing overflows, so the
+# first pass keeps the repair of the tree stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(WFE_FLOW_DIR)/global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The router's antenna repair legalizes its diodes without the region join, and DPL-0036 stops it on region
+# rows, so the first pass leaves antenna repair out and lets sign-off count what is left.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Plain fill only: the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -14,3 +14,14 @@ source [file join [file dirname [info script]] join_regions.tcl]
 # The same 900 um reach as the placement stage's DETAILED_PLACEMENT_ARGS, which this stage does not get
 detailed_placement -max_displacement {900 900}
 check_placement -verbose
+
+# The stage's later incremental routes, after repair, fail on the same overflow, so they take it too
+if {[info commands ::stock_global_route] eq ""} {
+  rename ::global_route ::stock_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::stock_global_route {*}$args
+  }
+}

@@ -1,0 +1,39 @@
+Own sign-off scripts on bad inputs
+==================================
+
+Each of the project's own scripts was run once on an input that must fail,
+at commit 02925d3 with the scripts of this record's commit. The cases are
+in tests/cases/, except the two that need a built database, named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Script
+     - Bad input
+     - Result
+   * - ``scripts/scan_shift.py``
+     - ``scan_shift_top_swapped.v``: the second top flops of chains 0 and 1
+       take each other's scan input
+     - ``SCAN SHIFT FAIL scan_shift_top trace: chain 0, chain 1``, exit 1
+   * - ``scripts/flat_timing.py``
+     - ``flat_timing_lane_missing.v`` as the partition netlist, beside a
+       top netlist written from the placed top
+     - ``u_lane0 did not link to the netlist of wfe_lane``, then
+       ``FLAT TIMING FAIL: session at func/slow_1p08V_125C``, exit 1
+   * - ``scripts/layout_figures.py``
+     - a database path that does not exist
+     - ``LAYOUT FIGURES FAIL``, exit 1
+   * - ``scripts/tm2_spacing.py``
+     - ``tm2_spacing_cases.py`` writes ten small layouts (``make
+       tm2-spacing-cases``), among them two 6 um TopMetal2 lines 4 um apart
+       over 60 um
+     - the five ``fail_`` cases fail and the five ``pass_`` cases pass
+   * - ``make reset-sim``
+     - the RTL of 49a1846 (runs/reset_sim.rst)
+     - unknown writeback data after reset, exit 1
+
+The scan shift simulation passed on the signed-off partition (four chains
+of 758 flops, 8 s), and the hold-buffer share, utilization and TopMetal2
+checks passed on its layout (runs/lane_route.rst). Their runs on the top
+are in the top's route record.
