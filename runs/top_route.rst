@@ -194,8 +194,18 @@ Sign-off
      - fail (4 of 13)
      - 4,573 Metal5 shorts (top nets against VDD), 1,600 shorts in all, spacing markers on Metal2 to Metal5
 
-DRC, LVS, ``rtl`` and ``mutants`` were still running when this record was
-written; signoff/pending says so.
+   * - lvs
+     - fail (9 of 11)
+     - 2,358 top wires touch a partition's inner Metal5, 12 shorts
+   * - rtl
+     - fail (5 of 6)
+     - the same 12 partition scan inputs as equiv
+   * - mutants
+     - pass
+     -
+
+DRC was still running when this record was written; signoff/pending says
+so.
 
 The project's own scripts on the same layout:
 
