@@ -204,8 +204,11 @@ Sign-off
      - pass
      -
 
-DRC was still running when this record was written; signoff/pending says
-so.
+The DRC check had not ended when this record was written. Of its decks,
+the back-end one found 67 markers (45 M5.b, 10 M5.a, 5 M2.b, 4 M5.e and 3
+M4.b), and the front-end, well and three of the six extra decks found
+none. The other three extra decks were still running after 53 minutes, so
+DRC has no verdict from this run.
 
 The project's own scripts on the same layout:
 
