@@ -103,3 +103,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: the 2 x 2 quad with 50 um channels, the SRAM bands and the control strips, 3339.36 x 2649.78 um die
+[[goal]]
+figure = "die_area_um2"
+max = 8848570

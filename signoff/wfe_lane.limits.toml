@@ -40,3 +40,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: near-square at 52% utilization, 859.20 x 861.84 um die
+[[goal]]
+figure = "die_area_um2"
+max = 740493
