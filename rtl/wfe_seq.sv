@@ -194,14 +194,17 @@ module wfe_seq (
     end
   end
 
-  // Lane feed registers, one set per lane
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_in_valid <= '0;
-      lane_in_op <= '0;
-      lane_in_data <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
+  // Lane feed registers, one set per lane. The lanes' valid and op bits are equal, and synthesis merged them into
+  // one register that drove all four partitions round the quad (-0.43 ns in flat timing), so each lane's block is
+  // kept: every partition gets its own copy, which the placer puts beside its pins.
+  for (genvar p = 0; p < 4; p++) begin : g_feed
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_in_valid[p] <= 1'b0;
+        lane_in_op[p] <= '0;
+        lane_in_data[p] <= '0;
+      end else begin
         if (issue_frame_end) begin
           lane_in_valid[p] <= 1'b1;
           lane_in_op[p] <= OP_FRAME_END;
