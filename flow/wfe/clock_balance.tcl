@@ -36,6 +36,8 @@ proc clock_branch {net} {
     set inst [$iterm getInst]
     if {[regexp {^clock_(west|east|south|north)_(tap|gate_root)$} [$inst getName] -> side kind]} {
       set result [expr {$kind eq "tap" ? "$side tap" : "$side gates"}]
+    } elseif {[$inst getName] eq "clock_axi_root"} {
+      set result "axi gate"
     } else {
       set input [$inst findITerm A]
       if {$input eq "NULL"} {
@@ -180,6 +182,12 @@ foreach side {west east south north} {
     utl::info FLW 965 [format "tap balance: %s, %d delay buffers" $branch $added]
   }
 }
+set added 0
+while {[dict exists [branch_means] "axi gate"] && [dict get [branch_means] "axi gate"] < $target - 0.04 && $added < 40} {
+  delay_ahead clock_axi_root A $added
+  incr added
+}
+utl::info FLW 965 [format "tap balance: axi gate, %d delay buffers" $added]
 
 # SRAM clock pins
 # The tree builder drives the macros from their own early branch. Each SRAM is delayed to within 0.3 ns of the
@@ -202,7 +210,7 @@ foreach inst [$block getInsts] {
 
 foreach net [$block getNets] {
   if {[regexp {^clock_.*(net|net_\d+)$} [$net getName]] && ![string match *_tap_net [$net getName]] && \
-        ![string match *_gate_net [$net getName]]} {
+        ![string match *_gate_net [$net getName]] && [$net getName] ne "clock_axi_net"} {
     set_dont_touch [get_nets [$net getName]]
   }
 }

@@ -169,11 +169,40 @@ tree_net clock_center_net $center [list [$middle_up findITerm A] [$middle_down f
 for {set index 0} {$index < [llength $south_path] - 1} {incr index} {
   tree_net clock_south_net_$index [lindex $south_path $index] [list [[lindex $south_path [expr {$index + 1}]] findITerm A]]
 }
+# Pin buffers
+# The global router keeps a clock net on the clock layers only while it clocks no register pin directly, and a
+# partition's clock pin counts as one. Each partition pin therefore gets a buffer beside it, so that the tree
+# above stays on Metal5 and TopMetal1 and only the stub from that buffer to the pin uses the signal layers.
+proc pin_buffer {lane pin} {
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found x y
+  set step [dbu 6.0]
+  set moves [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]]]
+  set best {}
+  foreach {distance point} $moves {
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $point]
+    }
+  }
+  lassign [lindex $best 1] x y
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set buffer [tree_buffer clock_${lane}_pin [expr {$x / $scale}] [expr {$y / $scale}]]
+  tree_net clock_${lane}_pin_net $buffer [list $pin]
+  return $buffer
+}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  dict set pin_buffers $lane [pin_buffer $lane [dict get $partition_pins $lane]]
+}
+
 tree_net clock_up_middle_net $middle_up [list [$node_up findITerm A]]
 tree_net clock_down_middle_net $middle_down [list [$node_down findITerm A]]
-tree_net clock_up_node_net $node_up [list [dict get $partition_pins u_lane2] [dict get $partition_pins u_lane3] \
-  [$north_feed findITerm A]]
-tree_net clock_down_node_net $node_down [list [dict get $partition_pins u_lane0] [dict get $partition_pins u_lane1]]
+tree_net clock_up_node_net $node_up [list [[dict get $pin_buffers u_lane2] findITerm A] \
+  [[dict get $pin_buffers u_lane3] findITerm A] [$north_feed findITerm A]]
+tree_net clock_down_node_net $node_down [list [[dict get $pin_buffers u_lane0] findITerm A] \
+  [[dict get $pin_buffers u_lane1] findITerm A]]
 
 # Taps
 # Each of the top's sinks goes to the tap of its side of the quad: west and east by x, and inside the quad's
@@ -182,13 +211,16 @@ tree_net clock_down_node_net $node_down [list [dict get $partition_pins u_lane0]
 # The clock gates of a side hang on a gate root of their own, fed beside the tap. A gate adds about 0.9 ns at
 # the slow corner and its own tree about 1.2 ns more, so a gate on a leaf of the tap's tree clocked its
 # registers 2 ns after the ungated ones. From the feed, the gated registers arrive early, and the tap balance
-# delays each branch to the partitions' mean. The AXI clock gate stays on its tap, since aclk is timed as a
-# clock of its own.
+# delays each branch to the partitions' mean. The AXI clock gate gets a root of its own beside the others, so
+# that the balance sees its registers apart from the side's other gates (on the west tap they came 0.4 ns
+# early, hidden in the tap's mean).
 set sides {west east south north}
 foreach side $sides {
   dict set side_sinks $side {}
   dict set side_gates $side {}
 }
+set axi_gates {}
+set axi_side ""
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -203,7 +235,10 @@ foreach iterm $sinks {
   } else {
     set side north
   }
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && ![string match u_aclk_gate/* [$inst getName]]} {
+  if {[string match u_aclk_gate/* [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend axi_gates [list $iterm $x $y]
+    set axi_side $side
+  } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     dict lappend side_gates $side [list $iterm $x $y]
   } else {
     dict lappend side_sinks $side [list $iterm $x $y]
@@ -245,6 +280,11 @@ foreach side $sides {
     set gate_root [sink_buffer clock_${side}_gate_root clock_${side}_gate_net $gates]
     lappend feed_loads [$gate_root findITerm A]
     lappend gate_nets clock_${side}_gate_net
+  }
+  if {$side eq $axi_side} {
+    set axi_root [sink_buffer clock_axi_root clock_axi_net $axi_gates]
+    lappend feed_loads [$axi_root findITerm A]
+    lappend gate_nets clock_axi_net
   }
   tree_net clock_${side}_feed_net [dict get $feeds $side] $feed_loads
   utl::info FLW 933 "clock tree: $side tap with [llength $members] sinks, gate root with [llength $gates] clock gates"

@@ -128,5 +128,6 @@ WFE_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(WFE_STAGES)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(WFE_FLOW_DIR)/scan_replace.tcl $(WFE_FLOW_DIR)/plan.tcl
 $(WFE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(WFE_FLOW_DIR)/reset_tree.tcl $(WFE_FLOW_DIR)/scan_stitch.tcl
 $(WFE_STAGES)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(WFE_FLOW_DIR)/join_regions.tcl
-$(WFE_STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(WFE_FLOW_DIR)/clock_balance.tcl $(WFE_FLOW_DIR)/join_regions.tcl
+$(WFE_STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(WFE_FLOW_DIR)/clock_split.tcl $(WFE_FLOW_DIR)/clock_balance.tcl \
+  $(WFE_FLOW_DIR)/join_regions.tcl
 $(WFE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(WFE_FLOW_DIR)/partition_antennas.tcl

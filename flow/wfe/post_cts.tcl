@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(WFE_TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_split.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 estimate_parasitics -placement
