@@ -1,12 +1,10 @@
 # Before global routing
 
 # Clock layers
-# The router takes every net of the clock network as a clock net, the flow's tree below the taps too, so a
-# clock layer range of Metal5 and TopMetal1 would hold the 2,400 leaf nets there as well, with a via stack at
-# every register. The clock nets therefore share the signal layers, and the H-tree's nets route where the
-# router puts them.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The router keeps its clock range for nets that clock no register pin directly: the H-tree, which ends on
+# buffers beside the partition pins, the feeds and the inner levels of the taps' trees. Leaf nets keep the
+# signal layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 
 # Layer adjustments
 # The flow sources FASTROUTE_TCL only at the floorplan, and the database keeps what was set then, so the
