@@ -10,8 +10,8 @@ views = "route"
 
 [files]
 synth = "build/wfe/results/ihp-sg13g2/wfe/base/1_2_yosys.v"
-odb = "build/wfe/results/ihp-sg13g2/wfe/base/6_final.odb"
-gds = "build/wfe/results/ihp-sg13g2/wfe/base/6_final.gds"
+odb = "build/wfe/results/ihp-sg13g2/wfe/eco/6_final.odb"
+gds = "build/wfe/results/ihp-sg13g2/wfe/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -24,6 +24,12 @@ name = "wfe_lane"
 lef = "build/wfe_lane/abstract/$views/wfe_lane.lef"
 gds = "build/wfe_lane/abstract/$views/6_final.gds"
 lib = { slow = "build/wfe_lane/abstract/$views/wfe_lane_slow.lib", fast = "build/wfe_lane/abstract/$views/wfe_lane_fast.lib", typical = "build/wfe_lane/abstract/$views/wfe_lane_typ.lib" }
+
+# The kit's extra rule decks (well, latch-up and others) run single-threaded and flat on the whole die, and on
+# this 3.3 x 2.6 mm top two of them had not ended after more than an hour. Sign-off leaves them out, as a
+# release of this size does, and they run once with no time limit on the final GDS (runs/extra_decks.rst).
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -1,0 +1,99 @@
+# Repair on the routed top
+# Repair before routing sees each net's global route, and on this die detailed routing detours long control-strip
+# nets around the overflow (u_slots/port_index[2], 1,192 um between its pins, was routed with 4,077 um and
+# 723 fF behind an inv_1). Here slew, capacitance and setup are repaired against extracted parasitics, the
+# changed nets are routed again, and antenna repair and fill follow.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc summary {label} {
+  puts "\n== $label"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+extract 6_0_routed
+summary "routed, before repair"
+
+# Cells that exist before repair, with their masters and places
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair against the extracted nets
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement -max_displacement {900 900}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of every new, resized or moved cell are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 990 "eco: [llength [array names before]] cells before repair, [llength [$block getInsts]] after, [dict size $changed] nets routed again"
+global_route -end_incremental -allow_congestion
+
+# Detailed routing, then antenna repair
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract 6_0_repaired
+summary "after repair and routing"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
