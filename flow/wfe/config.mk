@@ -29,6 +29,9 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(wildcard $(WFE_LANE_VIEWS)
 # Timing corners: setup at slow, hold at slow and fast
 export CORNERS = slow fast
 
+# Wire and via parasitics for every estimate and the flow's extraction
+export LAYER_PARASITICS_FILE = $(WFE_FLOW_DIR)/parasitics.tcl
+
 # Synthesis
 # The lane is a black box here, timed by its own views, so the partition's sources stay out. Modules are kept,
 # so that cells carry their unit's name and the floorplan can find them.
