@@ -1,4 +1,4 @@
-# Hold-buffer share, utilization and TopMetal2 spacing of the final layouts
+# Hold-buffer share, utilization, H-tree layers and TopMetal2 spacing of the final layouts
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON_EXE ?= python3

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold-buffer share and utilization of the final partition and top databases."""
+"""Hold-buffer share, utilization and H-tree layers of the final partition and top databases."""
 import argparse
 import json
 import os
@@ -15,6 +15,21 @@ HOLD_SHARE_LIMIT = 10.0
 UTILIZATION_TARGET = {}
 PARTITION_MASTER = "wfe_lane"
 
+# H-tree
+# The tree is traced from each partition's clock pin back through buffers, inverters and any other single-input
+# cell to the clock port.
+CLOCK_PORT = "clk"
+PARTITION_CLOCK_PIN = "clk"
+PARTITION_COUNT = 4
+TREE_LOWEST_LAYER = "Metal5"
+TRACE_DEPTH_LIMIT = 100
+# A tree net leaves Metal5 only to reach a pin, through a via stack and a short jog to the pin's track, so each
+# pin of the net allows 10 um below Metal5.
+PIN_ACCESS_ALLOWANCE_UM = 10.0
+# The pin buffer is placed 6 um outside the partition edge, but legalization can move it along the edge, so the
+# stub from it to the partition pin may run 60 um below Metal5 in all.
+STUB_ALLOWANCE_UM = 60.0
+
 # repair_timing names every buffer of its hold pass hold<N>, whatever cell it picks
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
 HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
@@ -29,8 +44,122 @@ def overlap(a, b):
     return width * height if width > 0 and height > 0 else 0.0
 
 
+def wire_by_layer(net, dbu):
+    """Routed centre-line length per routing layer and via count per cut layer of one net's wire."""
+    import odb
+
+    wire = net.getWire()
+    lengths = {}
+    vias = {}
+    if wire is None:
+        return None, lengths, vias
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    previous = None
+    cut_layers = {}
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            previous = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
+            if previous is not None:
+                step = abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                lengths[layer.getName()] = lengths.get(layer.getName(), 0.0) + step / dbu
+            previous = (point[0], point[1])
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            if via.getName() not in cut_layers:
+                cuts = {box.getTechLayer().getName() for box in via.getBoxes()
+                        if box.getTechLayer() is not None and box.getTechLayer().getType() == "CUT"}
+                cut_layers[via.getName()] = "/".join(sorted(cuts)) or via.getName()
+            cut = cut_layers[via.getName()]
+            vias[cut] = vias.get(cut, 0) + 1
+            layer = decoder.getLayer()
+    return wire, lengths, vias
+
+
+def trace_clock_tree(block, dbu):
+    """Nets from each partition's clock pin back to the clock port, with their routing by layer."""
+    tree = {"port": CLOCK_PORT, "errors": [], "paths": {}, "nets": [], "partitions": 0}
+    port = block.findBTerm(CLOCK_PORT)
+    port_net = None if port is None else port.getNet()
+    if port is None:
+        tree["errors"].append(f"no {CLOCK_PORT} port")
+    elif port_net is None:
+        tree["errors"].append(f"the {CLOCK_PORT} port has no net")
+
+    partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION_MASTER),
+                        key=lambda inst: inst.getName())
+    tree["partitions"] = len(partitions)
+    if len(partitions) != PARTITION_COUNT:
+        tree["errors"].append(f"{len(partitions)} {PARTITION_MASTER} instances, expected {PARTITION_COUNT}")
+
+    # Walk back from each partition pin
+    stubs = set()
+    for inst in partitions:
+        pin = inst.findITerm(PARTITION_CLOCK_PIN)
+        net = None if pin is None else pin.getNet()
+        path = []
+        reached = False
+        where = f"{inst.getName()}/{PARTITION_CLOCK_PIN}"
+        while True:
+            if net is None:
+                tree["errors"].append(f"trace from {inst.getName()}: {where} has no net")
+                break
+            if net.getName() in path or len(path) >= TRACE_DEPTH_LIMIT:
+                tree["errors"].append(f"trace from {inst.getName()}: loop or over {TRACE_DEPTH_LIMIT} nets at "
+                                      f"{net.getName()}")
+                break
+            path.append(net.getName())
+            if port_net is not None and net.getId() == port_net.getId():
+                reached = True
+                break
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                tree["errors"].append(f"trace from {inst.getName()}: {net.getName()} has {len(drivers)} "
+                                      f"driving cell pins and is not on the {CLOCK_PORT} port")
+                break
+            cell = drivers[0].getInst()
+            master = cell.getMaster().getName()
+            inputs = [iterm for iterm in cell.getITerms() if iterm.isInputSignal()]
+            if len(inputs) != 1:
+                tree["errors"].append(f"trace from {inst.getName()}: {cell.getName()} ({master}) driving "
+                                      f"{net.getName()} has {len(inputs)} inputs")
+                break
+            where = f"{cell.getName()}/{inputs[0].getMTerm().getName()}"
+            net = inputs[0].getNet()
+        if path:
+            stubs.add(path[0])
+        tree["paths"][inst.getName()] = {"nets": path, "reached_port": reached}
+
+    # Port first, then down each path
+    order = []
+    for path in tree["paths"].values():
+        for name in reversed(path["nets"]):
+            if name not in order:
+                order.append(name)
+    for name in order:
+        net = block.findNet(name)
+        wire, lengths, vias = wire_by_layer(net, dbu)
+        tree["nets"].append({
+            "net": name,
+            "pins": len(list(net.getITerms())) + len(list(net.getBTerms())),
+            "stub": name in stubs,
+            "has_wire": wire is not None and bool(lengths or vias),
+            "length_um": lengths,
+            "vias": vias,
+        })
+    return tree
+
+
 def measure(odb_path, out_path):
-    """Runs inside openroad -python: raw areas of one database."""
+    """Runs inside openroad -python: raw areas and H-tree routing of one database."""
     from openroad import Design, Tech
 
     tech = Tech()
@@ -102,6 +231,12 @@ def measure(odb_path, out_path):
     figures["row_area_under_macros_um2"] = blocked
     figures["macro_area_in_core_um2"] = sum(overlap(macro["box_um"], core) for macro in figures["macros"])
 
+    # Routing layers and the H-tree
+    layers = [layer for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    layers.sort(key=lambda layer: layer.getRoutingLevel())
+    figures["routing_layers"] = [layer.getName() for layer in layers]
+    figures["clock_tree"] = trace_clock_tree(block, dbu)
+
     with open(out_path, "w") as out:
         json.dump(figures, out, indent=1)
 
@@ -137,6 +272,52 @@ def utilization(level):
         raise RuntimeError(f"{level['database']} has no row area outside its macros")
     bare = level["core_area_um2"] - level["macro_area_in_core_um2"]
     return 100.0 * level["cell_area_um2"] / placeable, 100.0 * level["cell_area_um2"] / bare
+
+
+def check_clock_tree(level):
+    """Rows of the H-tree table, each net's length below Metal5 against its allowance, and the trace's errors."""
+    tree = level.get("clock_tree")
+    if tree is None:
+        return [], [f"{level['database']}: no H-tree figures in the measurement"]
+    errors = list(tree["errors"])
+    for partition, path in sorted(tree["paths"].items()):
+        if not path["reached_port"] and not any(error.startswith(f"trace from {partition}:") for error in errors):
+            errors.append(f"trace from {partition}: did not reach the {tree['port']} port")
+    if not tree["nets"]:
+        errors.append("no H-tree net found")
+
+    layers = level["routing_layers"]
+    if TREE_LOWEST_LAYER not in layers:
+        return [], errors + [f"no {TREE_LOWEST_LAYER} among the routing layers {', '.join(layers)}"]
+    low_layers = layers[:layers.index(TREE_LOWEST_LAYER)]
+    rows = []
+    for net in tree["nets"]:
+        below = sum(net["length_um"].get(layer, 0.0) for layer in low_layers)
+        allowance = STUB_ALLOWANCE_UM if net["stub"] else PIN_ACCESS_ALLOWANCE_UM * net["pins"]
+        if not net["has_wire"]:
+            status, reason = "FAIL", "no routed wire"
+        elif below > allowance:
+            status, reason = "FAIL", f"{below - allowance:.1f} um over"
+        else:
+            status, reason = "PASS", ""
+        rows.append(dict(net, below_um=below, allowance_um=allowance, status=status, reason=reason))
+    return rows, errors
+
+
+def print_clock_tree(rows, errors, layers):
+    print(f"H-tree nets from the {CLOCK_PORT} port to the {PARTITION_MASTER} clock pins, routed um by layer "
+          f"(allowed below {TREE_LOWEST_LAYER}: {PIN_ACCESS_ALLOWANCE_UM:g} um a pin, "
+          f"{STUB_ALLOWANCE_UM:g} um on a pin stub)")
+    width = max([len(row["net"]) + 7 for row in rows] + [12])
+    print(f"{'net':{width}s} {'pins':>4s} " + " ".join(f"{layer:>9s}" for layer in layers)
+          + f" {'below':>7s} {'allowed':>7s}  status")
+    for row in rows:
+        name = row["net"] + (" (stub)" if row["stub"] else "")
+        print(f"{name:{width}s} {row['pins']:4d} "
+              + " ".join(f"{row['length_um'].get(layer, 0.0):9.1f}" for layer in layers)
+              + f" {row['below_um']:7.1f} {row['allowance_um']:7.1f}  {row['status']} {row['reason']}".rstrip())
+    for message in errors:
+        print(f"H-tree trace: {message}")
 
 
 def main():
@@ -203,6 +384,22 @@ def main():
             figure(f"{role} utilization", over_rows, f"{target:g} +/- {tolerance:g}%", passed, detail)
         else:
             figure(f"{role} utilization", over_rows, "none", None, detail)
+
+        # H-tree layers, at the top only
+        if role == "wfe":
+            rows, tree_errors = check_clock_tree(level)
+            report["clock_tree"] = {"rows": rows, "errors": tree_errors, "lowest_layer": TREE_LOWEST_LAYER,
+                                    "pin_allowance_um": PIN_ACCESS_ALLOWANCE_UM,
+                                    "stub_allowance_um": STUB_ALLOWANCE_UM}
+            print_clock_tree(rows, tree_errors, level["routing_layers"])
+            failed = [row["net"] for row in rows if row["status"] == "FAIL"]
+            status = "PASS" if not failed and not tree_errors else "FAIL"
+            detail = f"{len(rows)} tree nets, {len(failed)} over their allowance or unrouted"
+            if tree_errors:
+                detail += f", {len(tree_errors)} trace errors"
+            results.append({"figure": "wfe H-tree layers", "value": len(failed), "limit": "0 nets",
+                            "status": status, "detail": detail})
+            print(f"{'wfe H-tree layers':32s} {len(failed):8d}    limit {'0 nets':18s} {status:8s} {detail}")
 
     # Both levels, with each partition copy counted
     if "wfe_lane" in levels and "wfe" in levels:
