@@ -29,13 +29,28 @@ proc summary {label} {
 extract 6_0_routed
 summary "routed, before repair"
 
-# Cells that exist before repair, with their masters and places
+# Cells and nets before repair
+remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
 
 # Repair against the extracted nets
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -verbose
@@ -57,7 +72,8 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell are routed again
+# Nets of every new, resized or moved cell are routed again, and every net whose pins changed: repair can
+# remove a buffer and join its two nets, whose wires then no longer fit together (DRT-1010).
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,13 +86,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} &&
+      (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+    dict set changed $name $net
+  }
+}
+# The router cannot read back its own wires that start with an extended point (DRT-1010, a non-orthogonal
+# wire, on 57 of the 4,384 such nets of the first trial), so those nets are routed again as well.
+proc extended_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+  }
+}
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $changed [$net getName]] && [extended_wire $wire]} {
+    dict set changed [$net getName] $net
+    incr extended
+  }
+}
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 990 "eco: [llength [array names before]] cells before repair, [llength [$block getInsts]] after, [dict size $changed] nets routed again"
+utl::info FLW 990 "eco: [array size before] cells before repair, [llength [$block getInsts]] after, [dict size $changed] nets routed again ($extended for extended points)"
 global_route -end_incremental -allow_congestion
 
 # Detailed routing, then antenna repair
