@@ -24,6 +24,13 @@ in tests/cases/, except the two that need a built database, named below.
    * - ``scripts/layout_figures.py``
      - a database path that does not exist
      - ``LAYOUT FIGURES FAIL``, exit 1
+   * - ``scripts/layout_figures.py``, H-tree layers
+     - the routed top of runs/top_route2.rst (commit 4272532), whose tree
+       nets share the signal layers and whose node nets drive the partition
+       pins directly
+     - 14 of 22 tree nets over their allowance (``clock_center_net``
+       1,532.8 um below Metal5 against 50 um, each node net about 210 um
+       against the 60 um stub), ``LAYOUT FIGURES FAIL``, exit 1
    * - ``scripts/tm2_spacing.py``
      - ``tm2_spacing_cases.py`` writes ten small layouts (``make
        tm2-spacing-cases``), among them two 6 um TopMetal2 lines 4 um apart
