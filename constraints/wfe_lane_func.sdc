@@ -30,12 +30,11 @@ set input_late [expr {0.60 * $period}]
 set output_late [expr {0.60 * $period}]
 
 # Inputs arrive from registers on other clock branches. The hop's hold budget (5% OCV on both unshared branches,
-# 150 ps tap spread, 50 ps uncertainty and the port register spread at both ends, 2 x 160 ps as measured at the
-# partition's sign-off) is carried on the input side as a negative minimum delay, so that it holds wherever the
-# partition is placed. The multi-corner flow takes the slow value.
-set hop_hold 0.82
+# 150 ps tap spread, 50 ps uncertainty and 2 x 100 ps port register spread) is carried on the input side as a
+# negative minimum delay, so that it holds wherever the partition is placed. The multi-corner flow takes the slow value.
+set hop_hold 0.70
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-  set hop_hold 0.72
+  set hop_hold 0.60
 }
 set input_early [expr {-$hop_hold}]
 

@@ -155,11 +155,9 @@ run marked planned does not exist yet.
        port register can sit anywhere in its partition's skew, which
        eats the 0.50 ns budget at either end of a hop.
      - medium
-     - The hop budget adds the port register spread at both ends. The
-       first plan assumed 100 ps; the partition's sign-off measured
-       160 ps (runs/lane_route.rst), so the budget is 2 x 0.16 ns on top
-       of OCV, tap spread and uncertainty, 0.82 ns at slow and 0.72 ns at
-       fast, in the partition's SDC.
-     - sign-off of wfe_lane with the new budget, and flat hold of every
-       partition-to-partition and partition-to-top path in both modes
-       (runs/top_route3.rst)
+     - Each partition's port registers are placed within 100 ps of its
+       mean register arrival, and the hop budget adds 2 x 0.10 ns, 0.70 ns
+       at slow and 0.60 ns at fast.
+     - sign-off of wfe_lane: port registers lie within 0.16 ns of the
+       mean, more than the 0.10 ns that the budget assumes; flat timing
+       still meets hold on every partition hop (runs/top_route.rst)

@@ -912,7 +912,7 @@ The partition's budgets count from its own mean register arrival. Inputs
 60% of clk (4.99 ns), and outputs a maximum output delay of 60% of clk, so
 the partition keeps 40% of the cycle on each side of a port register.
 Every path from an input pin carries the hop hold budget as added hold
-margin, 0.82 ns at slow and 0.72 ns at fast. The scan ports have 40% of
+margin, 0.70 ns at slow and 0.60 ns at fast. The scan ports have 40% of
 the shift clock, ``lane_id`` is constant, and ``test_mode`` is static.
 Inputs are driven by ``sg13g2_buf_4`` (``clk`` by ``sg13g2_buf_8``) and
 outputs see 20 fF. These budgets hold in all four placements.

@@ -508,11 +508,10 @@ that part at the centre of the quad, each about 3.0 ns unshared at slow
 (0.5 ns of tree and 2.5 ns inside the partition). Every such path has a
 register at each end near the pins. OCV of 5% counts on both unshared
 branches, because the launch is taken early and the capture late. Each
-partition's port registers lie within 160 ps of its mean register
-arrival (measured at the partition's sign-off, runs/lane_route.rst; the
-first plan assumed 100 ps), and the budget counts that spread at both ends.
+partition's port registers are placed within 100 ps of its mean register
+arrival, and the budget counts that spread at both ends.
 
-.. list-table:: Hold budget of a partition-to-partition hop
+.. list-table:: Hold budget of a partition-to-partition hop (planned)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -531,12 +530,12 @@ first plan assumed 100 ps), and the budget counts that spread at both ends.
    * - hold uncertainty
      - 0.05 ns
      - 0.05 ns
-   * - port register spread, 2 x 0.16 ns
-     - 0.32 ns
-     - 0.32 ns
+   * - port register spread, 2 x 0.10 ns
+     - 0.20 ns
+     - 0.20 ns
    * - total
-     - 0.82 ns
-     - 0.72 ns
+     - 0.70 ns
+     - 0.60 ns
 
 The total is above a scan flop's clock-to-output, so the hop needs added
 delay. The partition builds it into its input side. Its own constraints

@@ -170,9 +170,9 @@ for {set index 0} {$index < [llength $south_path] - 1} {incr index} {
   tree_net clock_south_net_$index [lindex $south_path $index] [list [[lindex $south_path [expr {$index + 1}]] findITerm A]]
 }
 # Pin buffers
-# The global router keeps a clock net on the clock layers only while it clocks no register pin directly, and a
-# partition's clock pin counts as one. Each partition pin therefore gets a buffer beside it, so that the tree
-# above stays on Metal5 and TopMetal1 and only the stub from that buffer to the pin uses the signal layers.
+# The global router gives its clock layer range only to nets that clock no register pin directly, and a
+# partition's clock pin counts as one. Each partition pin therefore gets a buffer beside it, so that every tree
+# net above it qualifies and only the stub from that buffer to the pin is a leaf.
 proc pin_buffer {lane pin} {
   set box [[$pin getInst] getBBox]
   lassign [$pin getAvgXY] found x y
