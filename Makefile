@@ -55,7 +55,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/summary.txt; rm -f $(SIGNOFF_OUT)/signoff-lane.status
 	@( $(MAKE) --no-print-directory signoff-lane SIGNOFF_JOBS=3 > $(SIGNOFF_OUT)/signoff-lane.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/signoff-lane.status ) & \
-	$(MAKE) --no-print-directory top-eco; built=$$?; wait; \
+	$(MAKE) --no-print-directory top-final; built=$$?; wait; \
 	if [ "$$(cat $(SIGNOFF_OUT)/signoff-lane.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
 	echo "signoff-lane: $$result ($$(tail -1 $(SIGNOFF_OUT)/signoff-lane.log))" | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	test $$built = 0

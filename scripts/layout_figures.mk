@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 LAYOUT_FIGURES_OUT ?= $(LAYOUT_ROOT)/build/layout_figures
 LANE_FINAL ?= $(LAYOUT_ROOT)/build/wfe_lane/results/ihp-sg13g2/wfe_lane/route/6_final
-TOP_FINAL ?= $(LAYOUT_ROOT)/build/wfe/results/ihp-sg13g2/wfe/eco/6_final
+TOP_FINAL ?= $(LAYOUT_ROOT)/build/wfe/results/ihp-sg13g2/wfe/base/6_final
 
 .PHONY: layout-figures tm2-spacing tm2-spacing-cases
 

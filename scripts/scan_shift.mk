@@ -3,7 +3,7 @@
 SCAN_SIM := $(BUILD)/scan_sim
 SCAN_SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_SIM_LANE_NETLIST ?= $(BUILD)/wfe_lane/results/ihp-sg13g2/wfe_lane/route/6_final.v
-SCAN_SIM_TOP_NETLIST ?= $(BUILD)/wfe/results/ihp-sg13g2/wfe/eco/6_final.v
+SCAN_SIM_TOP_NETLIST ?= $(BUILD)/wfe/results/ihp-sg13g2/wfe/base/6_final.v
 SCAN_SIM_TIMEOUT ?= 900
 SCAN_SIM_RUN = python3 $(ROOT)/scripts/scan_shift.py --cells $(SCAN_SIM_KIT)/sg13g2_stdcell/verilog \
   --srams $(SCAN_SIM_KIT)/sg13g2_sram/verilog --timeout $(SCAN_SIM_TIMEOUT)

@@ -10,8 +10,8 @@ views = "route"
 
 [files]
 synth = "build/wfe/results/ihp-sg13g2/wfe/base/1_2_yosys.v"
-odb = "build/wfe/results/ihp-sg13g2/wfe/eco/6_final.odb"
-gds = "build/wfe/results/ihp-sg13g2/wfe/eco/6_final.gds"
+odb = "build/wfe/results/ihp-sg13g2/wfe/base/6_final.odb"
+gds = "build/wfe/results/ihp-sg13g2/wfe/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,7 +2,8 @@
 # Repair before routing sees each net's global route, and on this die detailed routing detours long control-strip
 # nets around the overflow (u_slots/port_index[2], 1,192 um between its pins, was routed with 4,077 um and
 # 723 fF behind an inv_1). Here slew, capacitance and setup are repaired against extracted parasitics, the
-# changed nets are routed again, and antenna repair and fill follow.
+# design is routed again, and antenna repair and fill follow. On the second route's database the new route
+# undid the repair (setup -1.73 to -3.50 ns, hold -0.40 ns), so the flow leaves this stage out (WFE_ECO).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -72,58 +73,31 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell are routed again, and every net whose pins changed: repair can
-# remove a buffer and join its two nets, whose wires then no longer fit together (DRT-1010).
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
+# Rerouting
+# Detailed routing from the routed database failed two ways in trials: wires that start with an extended point
+# could not be read back (DRT-1010, a non-orthogonal wire), and with only the changed nets' wires taken out, the
+# first round ended with over a million shorts and spacing markers. Every signal wire is therefore taken out,
+# and the router starts again from the global routes, which the changed nets get anew below.
+set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] ni {POWER GROUND} &&
       (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
-    dict set changed $name $net
+    incr changed
   }
 }
-# The router cannot read back its own wires that start with an extended point (DRT-1010, a non-orthogonal
-# wire, on 57 of the 4,384 such nets of the first trial), so those nets are routed again as well.
-proc extended_wire {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == $::odb::dbWireDecoder_END_DECODE} {
-      return 0
-    }
-    if {$op == $::odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-}
-set extended 0
+set destroyed 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![dict exists $changed [$net getName]] && [extended_wire $wire]} {
-    dict set changed [$net getName] $net
-    incr extended
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
   }
-}
-
-dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 990 "eco: [array size before] cells before repair, [llength [$block getInsts]] after, [dict size $changed] nets routed again ($extended for extended points)"
+utl::info FLW 990 "eco: [array size before] cells before repair, [llength [$block getInsts]] after, $changed nets changed, $destroyed wires taken out"
 global_route -end_incremental -allow_congestion
 
 # Detailed routing, then antenna repair
