@@ -120,12 +120,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(WFE_FLOW_DIR)/global_route.tcl
 # antenna repair is left out: after its 667 diodes, the incremental route over the remaining overflow had not
 # ended after 35 minutes. Detailed routing gets two rounds of it, each of which reroutes what the diodes touch.
 export SKIP_INCREMENTAL_REPAIR = 0
-# Detailed routing detours long nets in the control strip round the overflow (u_slots/port_index[2]: 1,192 um
-# between its pins, routed with 4,077 um), so repair keeps margins: 50% on slew and capacitance at every stage,
-# and 0.2 ns of setup after global routing. A repair on the routed database did not serve (eco.tcl).
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 50
-do-5_1_grt: export SETUP_SLACK_MARGIN = 0.2
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
