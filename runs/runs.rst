@@ -130,3 +130,23 @@ overflow and DRC are not reached before routing, so those columns say so.
      - 2,611
      - 0 router markers; DRC no verdict (two extra decks stopped), other decks 0
      - 831,872 (42,245 cells)
+   * - `top_route3 <top_route3.rst>`_
+     - wfe
+     - 9b07959 (make signoff, partition from the empty-build run of 858e702)
+     - detailed routing, stopped at round 11 (585 markers); wfe_lane SIGNOFF PASS
+     - -4.563 (global route, after repair)
+     - -106.5 (global route)
+     - not run
+     - 9,192
+     - not run
+     - not recorded
+   * - `extra_decks <extra_decks.rst>`_
+     - wfe
+     - the GDS of top_route2 (4272532)
+     - the kit's extra DRC rules, parts extra0 and extra4
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers
+     - not run

@@ -16,41 +16,57 @@ integration notes are [doc/integration.rst](doc/integration.rst). Runs are recor
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. The figures in this file come from commit 9b07959 and the runs named in each row
+(runs/runs.rst lists every run).
 
-`wfe_lane` is signed off on its own: `signoff run` gives SIGNOFF PASS on every check at every mode and corner
-(runs/lane_route.rst, commit 02925d3, recorded in runs/signoff.csv, and again in the full run below), and the
-project's own scripts pass on it.
+`wfe_lane` is signed off on its own: `signoff run` gives SIGNOFF PASS on every check at every mode and corner,
+the die-area goal included. It was built from an empty folder and signed off in this pass (runs/top_route3.rst),
+with the same figures as in runs/lane_route.rst (commit 02925d3, recorded in runs/signoff.csv), and the project's
+own scripts pass on it.
 
-`wfe` has been through its second route and the first `make signoff` in one pass (runs/top_route2.rst, run with
-the files of commit 4272532). It routes clean (global routing 2,611 overflow, detailed routing 0 violations after
-43 rounds and two rounds of antenna repair), and passes LVS, equiv, rtl, crossings, gatesim, routing, ir and hold
-at every corner. It does not sign off: setup misses by 2.56 ns at slow on 253 endpoints, slew and capacitance
-exceed the kit's limits on about 330 pins at slow, 29 clock pins of the slot entries see up to 543 ps of slew
-at typical (limit 150 ps), 8 nets break an antenna rule, and DRC has no verdict: two of the kit's extra decks were stopped after
-over an hour each on one thread, while the back-end, front-end and well decks and four other extra decks found no
-marker.
+`wfe` is not signed off. Its last complete sign-off is the second route (runs/top_route2.rst, files of commit
+4272532): it routes clean and passes LVS, equiv, rtl, crossings, gatesim, routing, ir and hold at every corner,
+and fails setup (-2.56 ns at slow, 253 endpoints), slew and capacitance (330 and 172 pins), fanout at the aclk
+root, clock-pin slew (543 ps at typical on 29 pins), antennas (8 nets) and DRC, which had no verdict. The kit's
+extra DRC rules have since run to the end on that layout with no marker (runs/extra_decks.rst), and sign-off now
+leaves them out, as a release of this size does (`signoff/wfe.toml`).
 
-The RTL is frozen (see below). Every miss of the run stands in [signoff/pending](signoff/pending) with its figure.
-The figures below come from the runs that each row names; runs/runs.rst lists every run.
+This pass (runs/top_route3.rst) changed the feed registers (one set per partition, the one RTL change since the
+freeze), the via resistance of every estimate, and the clock (the AXI gate balanced as a branch of its own, wide
+and large clock nets split, buffers at the partition clock pins). A repair stage on the routed database was
+tried three ways and left out of `make signoff`: each reroute after repair lost more than the repair gained. The
+H-tree on Metal5 and TopMetal1 and a hop budget derived from the measured port register spread were tried and
+taken back. None of the three `make signoff` runs of the pass reached the top's sign-off (runs/top_route3.rst).
 
-Open, in the order the next pass takes them: a repair stage on the routed database (the worst setup paths run
-through small gates that drive long nets in the control strip, such as 723 fF on an inv_1, which are also the
-slew and capacitance misses), the feed registers that synthesis merges across lanes (`lane_in_op` and
-`lane_in_valid` in `wfe_seq`: one flop serves all four partitions, and its buffer tree runs round the quad, the
-worst path at global routing with -1.94 ns), clock-pin slew behind the slot-entry gates, the 8 antenna nets, the
-H-tree's nets on Metal5 and TopMetal1 as planned (they share the signal layers now), the partition's port
-registers at 0.16 ns from its mean where the hop budget assumes 0.10 ns, the kit's stricter antenna deck (not
-run), and the cell split (the top's logic is 28,597 cells against 15,000 planned, the partition's 14,107 against
-17,000). `make signoff` has run in the working build, where make found the partition's stages up to date; it
-has not yet run from an empty build.
+Every miss stands in [signoff/pending](signoff/pending) with its figure.
+
+Open, in the order the next pass takes them:
+
+- Congestion and setup at the top. Global routing ends with 9,192 overflows when the clock nets share the signal
+  layers, and with 3,657 when the tree's inner nets are held on Metal5 and TopMetal1, which also gave the best
+  setup at global routing (-1.00 ns). The next route keeps that range and gives detailed routing TopMetal1
+  (`-top_routing_layer`, since DRT-0155 refused its guides), with the 6,233 TopMetal1 overflows along the west
+  control strip taken out by a shallower tree there. The pin plan and floorplan changes for the horizontal
+  channel and the quad's centre have not been made.
+- Repair after detailed routing. The routes after a repair moved, so it needs a route that keeps the unchanged
+  wires (the router could not read back wires that start with an extended point, DRT-1010).
+- The H-tree's layers (`make layout-figures` reports each tree net by layer and fails while the tree shares the
+  signal layers), antennas, and the partition's port registers at 0.16 ns from its mean where the hop budget
+  assumes 0.10 ns (flat hold on every hop still has 0.20 ns or more at fast, runs/top_route2.rst).
+- The kit's extra DRC rules on the final GDS, the stricter antenna deck, and the cell split (the top's synthesis
+  report counts 28,634 cells, 28,613 before the feed-register change, against 15,000 planned, and the partition
+  has 14,107 against 17,000).
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 3e7ed8a. That commit made the one change that the first full pass
-called for: the twelve scan lockup latches between the partitions moved from the flow into `rtl/wfe.sv`, because
-equiv and rtl compared the partitions' scan inputs and found the flow's latches in front of them (both now pass).
-The outlines are fixed with it:
+The RTL is frozen since commit 3e7ed8a. That commit made the one change that the first full pass called for: the
+twelve scan lockup latches between the partitions moved from the flow into `rtl/wfe.sv`, because equiv and rtl
+compared the partitions' scan inputs and found the flow's latches in front of them (both now pass). One change
+has been made since, in commit a1f3109: the lane feed registers in `rtl/wfe_seq.sv` are kept per partition
+(`(* keep *)` on a generate branch per lane). Synthesis had merged the lanes' equal `lane_in_op` and
+`lane_in_valid` bits into one flop that drove all four partitions round the quad, which flat timing reported as
+the worst top-to-partition path (-0.43 ns at slow, runs/top_route2.rst). The bench, equiv and rtl pass with it.
+The outlines are fixed with the freeze:
 
 | Level | Die (um) | Core (um) | Utilization that sets it |
 | --- | --- | --- | --- |
