@@ -31,7 +31,8 @@ Feed registers
   global routing). Each lane's feed block is now a generate branch kept
   with ``(* keep *)``, and synthesis gives 12 ``lane_in_op`` and 4
   ``lane_in_valid`` flops. This is the pass's one RTL change. The bench
-  passes with it, and so do equiv and rtl (below).
+  passes with it. Equiv and rtl read the routed top, so they have not run
+  on it.
 
 Parasitics
   The platform's estimate gives every via 2 ohm, and the value stays in the

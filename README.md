@@ -16,8 +16,9 @@ integration notes are [doc/integration.rst](doc/integration.rst). Runs are recor
 
 ## Status
 
-The design is not signed off. The figures in this file come from commit 9b07959 and the runs named in each row
-(runs/runs.rst lists every run).
+The design is not signed off. Each figure in this file comes from the run named beside it, at the commit that
+runs/runs.rst gives for that run: the partition's from 02925d3 and again from 9b07959, the top's sign-off figures
+from 4272532 (runs/top_route2.rst), and this pass's global-route figures from 9b07959.
 
 `wfe_lane` is signed off on its own: `signoff run` gives SIGNOFF PASS on every check at every mode and corner,
 the die-area goal included. It was built from an empty folder and signed off in this pass (runs/top_route3.rst),
@@ -65,8 +66,8 @@ compared the partitions' scan inputs and found the flow's latches in front of th
 has been made since, in commit a1f3109: the lane feed registers in `rtl/wfe_seq.sv` are kept per partition
 (`(* keep *)` on a generate branch per lane). Synthesis had merged the lanes' equal `lane_in_op` and
 `lane_in_valid` bits into one flop that drove all four partitions round the quad, which flat timing reported as
-the worst top-to-partition path (-0.43 ns at slow, runs/top_route2.rst). The bench, equiv and rtl pass with it.
-The outlines are fixed with the freeze:
+the worst top-to-partition path (-0.43 ns at slow, runs/top_route2.rst). The bench passes with it (CI at 6570182). Equiv and
+rtl read the routed top and have not run on it yet. The outlines are fixed with the freeze:
 
 | Level | Die (um) | Core (um) | Utilization that sets it |
 | --- | --- | --- | --- |
@@ -115,12 +116,13 @@ every result is rebuilt from the committed files.
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus (RTL and the kit's models) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists (Icarus, kit models) |
 | `make flat-timing` | flat timing of both levels in OpenSTA with each level's extracted parasitics, and the tap, insertion and skew figures |
-| `make layout-figures`, `make tm2-spacing` | hold-buffer share and utilization of both final databases, and the TopMetal2 spacing rule on both GDS files |
+| `make layout-figures`, `make tm2-spacing` | hold-buffer share and utilization of both final databases, each H-tree net's wire by layer on the top (fails where a tree net runs below Metal5 beyond its pin access), and the TopMetal2 spacing rule on both GDS files |
+| `make top-eco WFE_ECO=1` | the repair stage on the routed top (variant `eco`), which `make signoff` leaves out (runs/top_route3.rst) |
 
 CI runs `.ci/run`, which installs what it uses and calls `make -j4 test`. Each own check was seen to fail on a bad
 input (runs/own_checks.rst); the small cases are in `tests/cases/`.
 
 The project's own scripts cover what `signoff` does not measure: the scan shift simulation, the four-state reset
 simulation, flat timing across both levels with the tap spread, insertion delay and skew, the hold-buffer share,
-utilization and the TopMetal2 spacing rule. The SDCs set no limit on clock slew (`set_max_transition
+utilization, the H-tree's layers and the TopMetal2 spacing rule. The SDCs set no limit on clock slew (`set_max_transition
 -clock_path`), so there is no own clock-slew check; `signoff` checks clock-pin slew at the typical corner.
