@@ -133,7 +133,7 @@ overflow and DRC are not reached before routing, so those columns say so.
    * - `top_route3 <top_route3.rst>`_
      - wfe
      - 9b07959 (make signoff, partition from the empty-build run of 858e702)
-     - detailed routing, stopped at round 11 (585 markers); wfe_lane SIGNOFF PASS
+     - detailed routing, stopped after 10 rounds (585 markers); wfe_lane SIGNOFF PASS
      - -4.563 (global route, after repair)
      - -106.5 (global route)
      - not run

@@ -12,7 +12,7 @@ files of commit 9b07959:
 
    make signoff        # build/ linked to a folder holding only the partition's build of the second run
 
-Its detailed routing was still at 585 markers after 11 rounds (52,173 after
+Its detailed routing was at 585 markers after 10 rounds (52,173 after
 the first) when it was stopped, since the top's sign-off, which takes over
 an hour, could not have ended within the session. The machine then routed
 the first run's global route with the clock range in detailed routing
@@ -107,6 +107,35 @@ outside the allowed routing range [Metal2 (4), Metal5 (10)]``. The clock
 nets share the signal layers again. ``scripts/layout_figures.py`` now
 traces the tree and reports each net's wire by layer (runs/own_checks.rst
 shows it failing on the second route).
+
+Detailed routing takes its layer range from ``set_routing_layers -signal``
+(``-top_routing_layer`` is refused, DRT-0510). After the third run was
+stopped, the first run's global route was routed in detail with
+``set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1`` set
+just before detailed routing, on 12 threads. The router took the TopMetal1
+guides and laid about 96,000 um of wire on TopMetal1. It converged faster
+than the third run at first, but ended its 64 rounds with 41 shorts on
+Metal5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Third run (clock nets on the signal layers)
+     - Clock range, first run's global route
+   * - 0
+     - 52,173
+     - 49,051
+   * - 9
+     - 585 (stopped in round 10)
+     - 220
+   * - 63
+     - not reached
+     - 41, all Metal5 shorts
+
+The trial was in its antenna rounds when this record was written, so
+neither its H-tree layers nor its timing have been measured, and its 41
+Metal5 shorts have not been read yet.
 
 Hop hold budget
 ---------------

@@ -45,9 +45,9 @@ Open, in the order the next pass takes them:
 
 - Congestion and setup at the top. Global routing ends with 9,192 overflows when the clock nets share the signal
   layers, and with 3,657 when the tree's inner nets are held on Metal5 and TopMetal1, which also gave the best
-  setup at global routing (-1.00 ns). The next route keeps that range and gives detailed routing TopMetal1
-  (`-top_routing_layer`, since DRT-0155 refused its guides), with the 6,233 TopMetal1 overflows along the west
-  control strip taken out by a shallower tree there. The pin plan and floorplan changes for the horizontal
+  setup at global routing (-1.00 ns). Detailed routing accepts that range once `set_routing_layers -signal`
+  reaches TopMetal1 (DRT-0155 refused the guides otherwise); a trial ended its 64 rounds with 41 shorts on Metal5,
+  not yet read. The 6,233 TopMetal1 overflows along the west control strip need a shallower tree there. The pin plan and floorplan changes for the horizontal
   channel and the quad's centre have not been made.
 - Repair after detailed routing. The routes after a repair moved, so it needs a route that keeps the unchanged
   wires (the router could not read back wires that start with an extended point, DRT-1010).
