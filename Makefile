@@ -40,13 +40,14 @@ ci-early: lane-place
 include flow/wfe_lane/rules.mk
 -include flow/wfe/rules.mk
 include scripts/scan_shift.mk scripts/flat_timing.mk scripts/layout_figures.mk
+-include flow/wfe/htree.mk scripts/handoff.mk
 
 # Full sign-off
 # Rebuilds the partition to GDS and its views, then the top to GDS while the partition's sign-off runs beside
 # it, then signoff on the top with every check, mode and corner, and the project's own scripts. Every step runs
 # even when an earlier check fails, so that one run lists every miss; the target fails if any did. Results:
 # build/signoff/summary.txt.
-SIGNOFF_STEPS = signoff-top reset-sim scan-sim flat-timing layout-figures tm2-spacing
+SIGNOFF_STEPS = signoff-top reset-sim scan-sim flat-timing layout-figures tm2-spacing top-htree handoff-views
 
 .PHONY: signoff signoff-build signoff-lane signoff-top
 signoff:

@@ -11,3 +11,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 980 "detailed route: dont_touch lifted from $released nets"
+
+# Routing layers
+# The detailed router takes its layer range from the signal range alone and refuses guides above it
+# (DRT-0155), so the signal range reaches TopMetal1 here for the clock nets' guides. Signal guides stay on
+# Metal2 to Metal5 from global routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock Metal5-TopMetal1

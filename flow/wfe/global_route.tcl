@@ -1,12 +1,11 @@
 # Before global routing
 
 # Clock layers
-# The router keeps a clock range only for nets that clock no register pin directly, and these include the
-# 1,124 inner nets of the taps' trees besides the H-tree. With Metal5 and TopMetal1 for them, TopMetal1, the
-# only upright layer in that range, overflowed 6,233 times along the west control strip, so the clock nets share
-# the signal layers.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The router keeps a clock range only for nets that clock no register pin directly. Those are the H-tree,
+# which ends on buffers beside the partition pins, and the 1,124 inner nets of the taps' trees. With Metal5 and
+# TopMetal1 for them, TopMetal1 overflowed 6,233 times along the west control strip, but the signal layers
+# lost 5,500 overflows and setup at global routing was the best of four runs (runs/top_route3.rst).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 
 # Layer adjustments
 # The flow sources FASTROUTE_TCL only at the floorplan, and the database keeps what was set then, so the
