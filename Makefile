@@ -40,7 +40,7 @@ ci-early: lane-place
 include flow/wfe_lane/rules.mk
 -include flow/wfe/rules.mk
 include scripts/scan_shift.mk scripts/flat_timing.mk scripts/layout_figures.mk
--include flow/wfe/htree.mk scripts/handoff.mk
+include flow/wfe/htree.mk scripts/handoff.mk
 
 # Full sign-off
 # Rebuilds the partition to GDS and its views, then the top to GDS while the partition's sign-off runs beside
