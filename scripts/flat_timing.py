@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -16,6 +17,10 @@ PARTITIONS = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 CLASSES = ["partition_to_partition", "partition_to_top", "top_to_partition",
            "partition_to_itself", "top_through_partition"]
 CHECKS = ["setup", "hold", "recovery", "removal"]
+PORT_GROUPS = ["lane_in", "lane_out", "chain_in", "chain_out", "scan_in", "scan_out", "reset"]
+INTERFACES = ["south", "north", "west", "phase"]
+DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                    "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 
 # Limits of the specification (ns)
 TAP_SPREAD_NS = 0.150
@@ -35,7 +40,8 @@ def judged(check, corner):
 
 
 def parse(text, partitions):
-    report = {"checks": {}, "classes": {}, "paths": [], "taps": {}, "errors": [], "unparsed": []}
+    report = {"checks": {}, "classes": {}, "paths": [], "taps": {}, "port_groups": {}, "port_registers": {},
+              "errors": [], "unparsed": []}
     for line in text.splitlines():
         words = line.split()
         if not words:
@@ -88,6 +94,17 @@ def parse(text, partitions):
             elif key == "TAP":
                 report["taps"][words[2]] = {"late_ns": float(words[4]), "early_ns": float(words[6]),
                                             "loads": int(words[8]), "at": words[10]}
+            elif key == "PORTGROUP":
+                entry = {"pins": int(words[6]), "wns_ns": None}
+                if words[8] != "none":
+                    entry.update({"wns_ns": float(words[8]), "role": words[9], "from": words[10], "to": words[11]})
+                report["port_groups"].setdefault(words[3], {}).setdefault(words[4], {})[words[2]] = entry
+            elif key == "PORTREG":
+                report["port_registers"][words[2]] = {
+                    "registers": int(words[4]), "without_clock": int(words[6]),
+                    "late_ns": [float(value) for value in words[8:11]],
+                    "early_ns": [float(value) for value in words[12:15]],
+                    "first": words[16], "last": words[18]}
             elif key == "END":
                 report["ended"] = True
             else:
@@ -98,7 +115,11 @@ def parse(text, partitions):
     # Every section must be there
     missing = [check for check in ("setup", "hold") if not report["checks"].get(check, {}).get("endpoints")]
     for check in ("setup", "hold"):
-        missing += ["%s %s" % (check, name) for name in CLASSES[:3] if name not in report["classes"].get(check, {})]
+        missing += ["%s %s" % (check, name) for name in CLASSES[:3] + ["top_to_top"]
+                    if name not in report["classes"].get(check, {})]
+        missing += ["%s %s %s" % (check, name, group) for name in partitions for group in PORT_GROUPS
+                    if check not in report["port_groups"].get(name, {}).get(group, {})]
+    missing += ["port registers " + name for name in INTERFACES if name not in report["port_registers"]]
     missing += ["tap " + name for name in partitions if name not in report["taps"]]
     for section in ("session", "annotation", "sinks", "insertion", "skew", "ended"):
         if section not in report:
@@ -143,7 +164,7 @@ def run_session(mode, corner, inputs, arguments, out):
     return report
 
 
-def judge(reports, partitions):
+def judge(reports, partitions, orientations):
     figures = []
     failures = {}
 
@@ -169,6 +190,9 @@ def judge(reports, partitions):
             problems.append("%d unlinked instances" % report["unlinked"])
         if report.get("sinks", {}).get("without_clock"):
             problems.append("%d register or SRAM clock pins without a clock" % report["sinks"]["without_clock"])
+        for name, entry in sorted(report["port_registers"].items()):
+            if entry["without_clock"]:
+                problems.append("%d %s port registers without a clock" % (entry["without_clock"], name))
         annotation = report.get("annotation", {})
         if annotation.get("unannotated") or annotation.get("partial"):
             problems.append("%d loaded nets without parasitics, %d partly annotated"
@@ -215,7 +239,149 @@ def judge(reports, partitions):
             spread = max(taps) - min(taps)
             figure("%s tap spread" % session, round(spread, 4), "<= %.3f" % TAP_SPREAD_NS,
                    spread <= TAP_SPREAD_NS, role(corner) in ("slow", "fast"))
+
+        for name in partitions:
+            if name in report["taps"]:
+                figure("%s tap arrival early %s" % (session, name), report["taps"][name]["early_ns"], "", True,
+                       False, report["taps"][name]["at"])
+
+        for check in ("setup", "hold"):
+            entry = report["classes"].get(check, {}).get("top_to_top")
+            if entry and entry["wns_ns"] is not None:
+                worst = [path for path in report["paths"]
+                         if path["check"] == check and path["class"] == "top_to_top"][:1]
+                where = "%s -> %s" % (worst[0]["from"], worst[0]["to"]) if worst else ""
+                figure("%s %s top_to_top WNS" % (session, check), entry["wns_ns"], "", True, False, where)
+
+        for name in partitions:
+            for group in PORT_GROUPS:
+                for check in ("setup", "hold"):
+                    entry = report["port_groups"].get(name, {}).get(group, {}).get(check)
+                    if not entry:
+                        continue
+                    where = "%s -> %s" % (entry["from"], entry["to"]) if entry["wns_ns"] is not None else "no path"
+                    figure("%s %s %s %s %s WNS" % (session, name, orientations.get(name, "?"), group, check),
+                           "none" if entry["wns_ns"] is None else entry["wns_ns"], "", True, False, where)
+
+        for name in INTERFACES:
+            entry = report["port_registers"].get(name)
+            if not entry:
+                continue
+            for edge in ("late", "early"):
+                for index, statistic in enumerate(("min", "mean", "max")):
+                    where = "%d register%s" % (entry["registers"], "" if entry["registers"] == 1 else "s")
+                    if edge == "late" and statistic != "mean":
+                        where = entry["first"] if statistic == "min" else entry["last"]
+                    figure("%s port registers %s %s %s" % (session, name, edge, statistic),
+                           round(entry[edge + "_ns"][index], 4), "", True, False, where)
     return figures, ["%s at %s" % (item, " ".join(sessions)) for item, sessions in failures.items()]
+
+
+def read_orientations(def_file, partitions):
+    orientations = {}
+    statement = ""
+    inside = False
+    with open(def_file) as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement = line if line.lstrip().startswith("- ") else statement + line
+            if ";" not in line:
+                continue
+            words = statement.split()
+            if len(words) > 1 and words[1] in partitions:
+                placed = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*-?\d+\s+-?\d+\s*\)\s*(\w+)", statement)
+                if placed:
+                    orientations[words[1]] = DEF_ORIENTATIONS.get(placed.group(1), placed.group(1))
+            statement = ""
+    return orientations
+
+
+def ns(value):
+    return "none" if value is None else "%.4f" % value
+
+
+def write_report(report, orientations, partitions, report_file):
+    session = "%s/%s" % (report["mode"], report["corner"])
+    lines = ["Flat timing, %s mode, %s corner" % (report["mode"], report["corner"]), ""]
+    if report["problems"]:
+        lines += ["problem: " + problem for problem in report["problems"]] + [""]
+
+    lines += ["Partition clock taps (ns, rising arrival at the partition's first clock buffer)", "",
+              "%-10s %-12s %9s %9s  %s" % ("partition", "orientation", "late", "early", "pin")]
+    for name in partitions:
+        tap = report["taps"].get(name, {})
+        lines.append("%-10s %-12s %9s %9s  %s" % (name, orientations.get(name, "?"), ns(tap.get("late_ns")),
+                                                   ns(tap.get("early_ns")), tap.get("at", "-")))
+    late = [report["taps"][name]["late_ns"] for name in partitions if name in report["taps"]]
+    early = [report["taps"][name]["early_ns"] for name in partitions if name in report["taps"]]
+    if late:
+        lines.append("")
+        lines.append("Tap spread is %.4f ns late and %.4f ns early."
+                     % (max(late) - min(late), max(early) - min(early)))
+
+    insertion = report.get("insertion")
+    skew = report.get("skew")
+    lines += ["", "Clock sinks (ns)", ""]
+    if insertion and skew:
+        lines += ["%-28s %9.4f  %s" % ("insertion delay max", insertion["max_ns"], insertion["max_pin"]),
+                  "%-28s %9.4f  %s" % ("insertion delay min", insertion["min_ns"], insertion["min_pin"]),
+                  "%-28s %9.4f" % ("skew, late", skew["late_ns"]),
+                  "%-28s %9.4f  %s" % ("skew, early to late", skew["early_to_late_ns"], skew["early_min_pin"])]
+    else:
+        lines.append("not reported")
+
+    lines += ["", "Port registers of the top, clock arrival (ns)", "",
+              "%-10s %9s %9s %9s %9s %9s %9s %9s" % ("interface", "registers", "late min", "late mean", "late max",
+                                                      "early min", "early mean", "early max")]
+    for name in INTERFACES:
+        entry = report["port_registers"].get(name)
+        if not entry:
+            lines.append("%-10s %9s" % (name, "-"))
+            continue
+        lines.append("%-10s %9d %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f" % (
+            name, entry["registers"], *entry["late_ns"], *entry["early_ns"]))
+    for name in INTERFACES:
+        entry = report["port_registers"].get(name)
+        if entry:
+            lines.append("%s: earliest late arrival at %s, latest at %s" % (name, entry["first"], entry["last"]))
+
+    order = ["top_to_top"] + CLASSES
+    lines += ["", "Worst slack by path group (ns)", "",
+              "%-24s %9s %7s %9s %7s" % ("group", "setup", "paths", "hold", "paths")]
+    for name in order:
+        setup = report["classes"].get("setup", {}).get(name, {})
+        hold = report["classes"].get("hold", {}).get(name, {})
+        lines.append("%-24s %9s %7s %9s %7s" % (name, ns(setup.get("wns_ns")), setup.get("paths", "-"),
+                                                 ns(hold.get("wns_ns")), hold.get("paths", "-")))
+    for check in ("setup", "hold"):
+        for name in order:
+            paths = [path for path in report["paths"] if path["check"] == check and path["class"] == name]
+            if not paths:
+                continue
+            lines += ["", "Worst %s paths, %s" % (check, name)]
+            for path in paths:
+                lines.append("  %9.4f %-12s %s -> %s" % (path["slack_ns"], path["role"], path["from"], path["to"]))
+
+    lines += ["", "Partition port groups, worst slack at each placement (ns)", "",
+              "A group shows none where no constrained path of that check crosses its pins in this mode.", ""]
+    for name in partitions:
+        lines += ["%s (%s)" % (name, orientations.get(name, "?")), "",
+                  "  %-10s %5s %9s %9s  %s" % ("group", "pins", "setup", "hold", "worst hold path")]
+        groups = report["port_groups"].get(name, {})
+        for group in PORT_GROUPS:
+            setup = groups.get(group, {}).get("setup", {})
+            hold = groups.get(group, {}).get("hold", {})
+            where = "%s -> %s" % (hold["from"], hold["to"]) if hold.get("wns_ns") is not None else ""
+            lines.append("  %-10s %5s %9s %9s  %s" % (group, setup.get("pins", hold.get("pins", "-")),
+                                                     ns(setup.get("wns_ns")), ns(hold.get("wns_ns")), where))
+        lines.append("")
+    lines.append("Log: %s" % report["log"])
+    with open(report_file, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -226,6 +392,8 @@ def main():
     parser.add_argument("--lane-parasitics", help="folder with CORNER.spef of the partition")
     parser.add_argument("--top-spef-all-corners", help="one top SPEF for every corner, in place of the folder")
     parser.add_argument("--lane-spef-all-corners", help="one partition SPEF for every corner, in place of the folder")
+    parser.add_argument("--top-def", help="the top's DEF, for the orientation of each partition")
+    parser.add_argument("--orientations", help="orientation of each partition in order, where no DEF is given")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--partitions", default=",".join(PARTITIONS))
@@ -260,9 +428,38 @@ def main():
                 break
         if single:
             notes.append("one %s SPEF for every corner: %s" % (level, os.path.abspath(single)))
+    if arguments.top_def:
+        inputs["top_def"] = os.path.abspath(arguments.top_def)
     files = [inputs["top_netlist"], inputs["lane_netlist"]] + list(inputs["sdc"].values())
+    files += [inputs["top_def"]] if arguments.top_def else []
     files += list(inputs["top_spef"].values()) + list(inputs["lane_spef"].values())
     missing += sorted({path for path in files if not os.path.isfile(path)})
+
+    # Orientations
+    # A DEF gives them, and orientations given as well must agree with it.
+    orientations = {}
+    given = {}
+    if arguments.orientations:
+        values = [value for value in arguments.orientations.split(",") if value]
+        if len(values) != len(arguments.partitions):
+            missing.append("orientations: %d given for %d partitions" % (len(values), len(arguments.partitions)))
+        given = dict(zip(arguments.partitions, values))
+    if arguments.top_def and os.path.isfile(inputs["top_def"]):
+        orientations = read_orientations(inputs["top_def"], arguments.partitions)
+        missing += ["orientation of %s in %s" % (name, inputs["top_def"]) for name in arguments.partitions
+                    if name not in orientations]
+        missing += ["orientation of %s: %s in the DEF, %s given" % (name, orientations[name], given[name])
+                    for name in arguments.partitions if name in orientations and given.get(name, orientations[name])
+                    != orientations[name]]
+        notes.append("orientations from the DEF: " + ", ".join("%s %s" % (name, orientations.get(name, "?"))
+                                                                for name in arguments.partitions))
+    elif not arguments.top_def:
+        orientations = given
+        if not given:
+            missing.append("orientations (no --top-def and no --orientations)")
+        else:
+            notes.append("orientations as given: " + ", ".join("%s %s" % item for item in sorted(given.items())))
+    inputs["orientations"] = orientations
 
     reports = []
     started = time.time()
@@ -271,8 +468,11 @@ def main():
             sessions = [pool.submit(run_session, mode, corner, inputs, arguments, os.path.abspath(arguments.out))
                         for mode in modes for corner in corners]
             reports = [session.result() for session in sessions]
-    figures, failures = judge(reports, arguments.partitions)
+    figures, failures = judge(reports, arguments.partitions, orientations)
     failures = ["missing input " + path for path in missing] + failures
+    for report in reports:
+        write_report(report, orientations, arguments.partitions,
+                     os.path.join(arguments.out, "report_%s_%s.txt" % (report["mode"], report["corner"])))
 
     # Summary
     lines = ["Flat timing of wfe with %s" % ", ".join(arguments.partitions),

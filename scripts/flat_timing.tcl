@@ -195,9 +195,25 @@ foreach side {max min} {
     }
   }
 }
+# Paths inside the top, from a top register or SRAM to another
+set top_registers {}
+foreach instance [all_registers] {
+  if {[owner [get_full_name $instance] $partitions] eq "top"} { lappend top_registers $instance }
+}
+if {![llength $top_registers]} { fail "no register at the top" }
+foreach side {max min} {
+  set ends [sta::find_timing_paths -path_delay $side -from $top_registers -to $top_registers \
+    -group_path_count 100000000 -endpoint_path_count 1]
+  foreach end $ends {
+    if {[$end is_unconstrained]} continue
+    set key [list top_to_top [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    dict set classes($side) $key [list [$end slack] {*}[lrange $key 1 2] [string map {" " _} [$end check_role]]]
+  }
+}
+
 foreach side {max min} {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
-  foreach class {partition_to_partition partition_to_top top_to_partition partition_to_itself top_through_partition} {
+  foreach class {partition_to_partition partition_to_top top_to_partition partition_to_itself top_through_partition top_to_top} {
     set paths {}
     dict for {key path} $classes($side) {
       if {[lindex $key 0] eq $class} { lappend paths $path }
@@ -211,6 +227,50 @@ foreach side {max min} {
     foreach path [lrange $paths 0 [expr {$path_count - 1}]] {
       lassign $path slack from to role
       puts "FLAT PATH $check $class [ns $slack] $role $from $to"
+    }
+  }
+}
+
+# Partition port groups
+# Each group is measured at each placement on the flat paths through its pins. An input group keeps the paths
+# that end inside that partition, an output group the paths that start there.
+set port_groups {
+  lane_in input {lane_in_* lane_id*}
+  lane_out output lane_out_*
+  chain_in input chain_in_*
+  chain_out output chain_out_*
+  scan_in input {scan_in* scan_en}
+  scan_out output scan_out*
+  reset input rst_n
+}
+foreach name $partitions {
+  foreach {group direction patterns} $port_groups {
+    set pins {}
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $name/$pattern] {
+        if {[get_property $pin direction] eq $direction} { lappend pins $pin }
+      }
+    }
+    if {![llength $pins]} { fail "no $direction pin of $name matches $patterns" }
+    foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      set worst {}
+      foreach end [sta::find_timing_paths -path_delay $side -through $pins -group_path_count 20 -endpoint_path_count 1] {
+        if {[$end is_unconstrained]} continue
+        set from [get_full_name [get_property $end startpoint]]
+        set to [get_full_name [get_property $end endpoint]]
+        set inside [expr {$direction eq "input" ? $to : $from}]
+        if {[owner $inside $partitions] ne $name} continue
+        if {![llength $worst] || [$end slack] < [lindex $worst 0]} {
+          set worst [list [$end slack] [string map {" " _} [$end check_role]] $from $to]
+        }
+      }
+      if {![llength $worst]} {
+        puts "FLAT PORTGROUP $check $name $group pins [llength $pins] wns none"
+        continue
+      }
+      lassign $worst slack role from to
+      puts "FLAT PORTGROUP $check $name $group pins [llength $pins] wns [ns $slack] $role $from $to"
     }
   }
 }
@@ -269,6 +329,70 @@ foreach name $partitions {
   if {![llength $loads]} { fail "$name/$tap_clock reaches no leaf pin inside $name" }
   lassign [lindex [lsort -real -index 0 $loads] 0] late early pin
   puts "FLAT TAP $name late [format %.4f $late] early [format %.4f $early] loads [llength $loads] at $pin"
+}
+
+# Port registers of the top
+# These are the top's registers whose data input an input port reaches through logic, or whose output reaches
+# an output port, grouped by interface as in the top's constraints. The clock gate that aclk_phase enables
+# counts as the phase register.
+set interfaces {
+  south {fb_rd_* fb_wb_*} {fb_rd_* fb_wb_*}
+  north {} src_*
+  west s_axi_* {s_axi_* irq_*}
+  phase aclk_phase {}
+}
+set top_register_names {}
+foreach instance $top_registers { dict set top_register_names [get_full_name $instance] 1 }
+foreach {interface inputs outputs} $interfaces {
+  set pins {}
+  if {[llength $inputs]} {
+    set ports [get_ports -quiet -filter "direction == input" $inputs]
+    if {![llength $ports]} { fail "no input port matches $inputs" }
+    set pins [get_fanout -from $ports -flat -endpoints_only]
+  }
+  if {[llength $outputs]} {
+    set ports [get_ports -quiet -filter "direction == output" $outputs]
+    if {![llength $ports]} { fail "no output port matches $outputs" }
+    lappend pins {*}[get_fanin -to $ports -flat -startpoints_only]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    set instance [get_cells -of_objects $pin]
+    set name [get_full_name $instance]
+    if {[owner $name $partitions] ne "top"} continue
+    if {![dict exists $top_register_names $name] && ![is_clock_gate $instance]} continue
+    dict set registers $name $instance
+  }
+  if {![dict size $registers]} { fail "no port register on the $interface interface" }
+  set arrivals {}
+  set missing 0
+  dict for {name instance} $registers {
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+      if {[sta::is_clock $pin]} { set clock_pin $pin }
+    }
+    if {$clock_pin eq ""} { incr missing; continue }
+    set late [get_property $clock_pin arrival_max_rise]
+    set early [get_property $clock_pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e6} { incr missing; continue }
+    lappend arrivals [list $late $early [get_full_name $clock_pin]]
+  }
+  if {![llength $arrivals]} { fail "no clock reaches a port register on the $interface interface" }
+  set late_total 0.0
+  set early_total 0.0
+  foreach arrival $arrivals {
+    set late_total [expr {$late_total + [lindex $arrival 0]}]
+    set early_total [expr {$early_total + [lindex $arrival 1]}]
+  }
+  set count [llength $arrivals]
+  set by_late [lsort -real -index 0 $arrivals]
+  set by_early [lsort -real -index 1 $arrivals]
+  puts [format "FLAT PORTREG %s registers %d without_clock %d late %.4f %.4f %.4f early %.4f %.4f %.4f from %s to %s" \
+    $interface [dict size $registers] $missing \
+    [lindex $by_late 0 0] [expr {$late_total / $count}] [lindex $by_late end 0] \
+    [lindex $by_early 0 1] [expr {$early_total / $count}] [lindex $by_early end 1] \
+    [lindex $by_late 0 2] [lindex $by_late end 2]]
 }
 
 puts "FLAT END"
