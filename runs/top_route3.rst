@@ -210,4 +210,8 @@ Partition
   +0.162 ns and hold +0.064 ns, and its die (859.20 x 861.84 um) meets
   the die-area goal of 740,493 um2.
 
-@@TOP@@
+Top
+  No run of this pass routed the top to the end with the files it was
+  started from, so the top's last complete figures are still those of
+  runs/top_route2.rst, and the global-route table above is this pass's
+  comparison.
