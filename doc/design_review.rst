@@ -6,8 +6,7 @@ through it by hand and recomputing its budgets. Rows R1 to R10 come from
 that review. A second review of the specification, once the ports and
 protocols were fixed, added rows S1 to S4. Every fix is in the Cerredo-WFE
 specification or the Cerredo-WFE interface. The last column names the
-testbench run (``+test=NAME``) or the flow run that covers the case, and a
-run marked planned does not exist yet.
+testbench run (``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +68,8 @@ run marked planned does not exist yet.
      - With ``test_mode`` high every reset net follows ``rst_n``, the
        reset registers stay off the chains, and shift holds ``test_mode``
        and ``rst_n`` at 1.
-     - scan shift simulation (runs/top_route.rst: all four top chains shift, with the reset registers off them)
+     - scan shift simulation (runs/release.rst: all four top chains shift
+       through both levels, with the reset registers off them)
    * - R6
      - ``fb_rd_sof`` is looked at only in error recovery. After a reset of
        the engine alone in mid-frame, or with a DMA frame one line short,
@@ -116,7 +116,8 @@ run marked planned does not exist yet.
      - The hop budget counts 5% of both unshared branches, the tap spread
        and the hold uncertainty, and the partition builds the delay into
        its input side.
-     - flat timing, both modes and corners (runs/top_route.rst: partition-to-partition hold +0.97 ns at fast)
+     - flat timing, both modes and corners (runs/release.rst:
+       partition-to-partition hold +0.98 ns at fast)
    * - S1
      - An active slot adopts the next update's target. The host writes a
        new target into an owned pixel's word, the slot finishes its
@@ -149,7 +150,9 @@ run marked planned does not exist yet.
        integration notes give the arrival per corner. The aclk gate sits by
        the clock root, so its early edge gives ``aclk_phase`` about 4 ns of
        hold margin at slow.
-     - axi (aclk phase); flat timing was run on the first route but its setup result is dominated by routing misses (runs/top_route.rst)
+     - axi (aclk phase); flat timing of runs/release.rst, which gives the
+       port register arrival per corner (Cerredo-WFE integration notes,
+       Clock)
    * - S4
      - The hop hold budget left out clock skew inside the partitions. A
        port register can sit anywhere in its partition's skew, which
@@ -160,4 +163,5 @@ run marked planned does not exist yet.
        at slow and 0.60 ns at fast.
      - sign-off of wfe_lane: port registers lie within 0.16 ns of the
        mean, more than the 0.10 ns that the budget assumes; flat timing
-       still meets hold on every partition hop (runs/top_route.rst)
+       still meets hold on every partition hop, by 0.16 ns or more at fast
+       (runs/release.rst)

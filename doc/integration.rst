@@ -1,26 +1,66 @@
 Cerredo-WFE integration notes
 =============================
 
-``wfe`` is a hard block of about 3.0 x 2.65 mm (planned, fixed at RTL
-freeze) with its clock, reset, AXI clock phase and test pins at the
-south-west corner, the frame-buffer streams on the south edge, the source
-driver port on the north edge and AXI4-Lite and the interrupts on the west
-edge. Its ports and registers are specified in the Cerredo-WFE interface.
+``wfe`` is a hard block of 3339.36 x 2649.78 um with its clock, reset, AXI
+clock phase and test pins at the south-west corner, the frame-buffer
+streams on the south edge, the source driver port on the north edge and
+AXI4-Lite and the interrupts on the west edge. It holds four placements of
+the hardened partition ``wfe_lane``. Its ports and registers are specified
+in the Cerredo-WFE interface. The figures in these notes come from the
+release run of runs/release.rst unless another run is named.
 
 Clock
 -----
 
 The SoC's clock controller drives ``clk`` (120.3 MHz) at the south-west
-corner, with a driver at least as strong as ``sg13g2_buf_8``. The block's
-tree reaches its registers about 4.3 ns later at the slow corner and about
-2.8 ns later at fast (planned). Every port budget counts from that mean
-register arrival, so the SoC must clock the flops of its DMA, panel-timing
-and AXI interfaces, and the flop that makes ``aclk_phase``, balanced to it.
-The measured arrival per corner will be published with the timing reports.
+corner, with a driver at least as strong as ``sg13g2_buf_8``. Every port
+budget counts from the block's mean register clock arrival, not from the
+pin, so the SoC must clock the flops of its DMA, panel-timing and AXI
+interfaces, and the flop that makes ``aclk_phase``, balanced to the arrival
+at the block's port registers. Flat timing of the release run measures it
+on the routed block with extracted parasitics:
+
+.. list-table:: Clock arrival at the top's port registers, ns after the clock pin (mean, and range)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Interface
+     - Slow
+     - Typical
+     - Fast
+   * - south, ``fb_*`` (140 registers)
+     - 3.78 (3.76 to 3.80)
+     - 2.46 (2.44 to 2.47)
+     - 1.71 (1.70 to 1.72)
+   * - north, ``src_*`` (10 registers)
+     - 3.83 (3.77 to 3.93)
+     - 2.48 (2.45 to 2.54)
+     - 1.73 (1.71 to 1.77)
+   * - west, ``s_axi_*`` and ``irq_*`` on aclk (111 registers)
+     - 3.47 (3.44 to 3.53)
+     - 2.23 (2.20 to 2.28)
+     - 1.54 (1.50 to 1.58)
+   * - ``aclk_phase``, at the AXI clock gate
+     - 2.62
+     - 1.69
+     - 1.16
+   * - mean of every register on clk (the budget reference)
+     - 3.51
+     - 2.28
+     - 1.59
+
+These are late arrivals with 5% OCV from ``make flat-timing``
+(``report_func_CORNER.txt``), and the last row is the mean that ``signoff``
+measures on the top. The port register skew that ``signoff``
+measures against the mean is 0.23 ns on clk and 0.05 ns on aclk at slow,
+within its 0.5 ns limit.
 
 ``aclk_phase`` is high in the clk cycle that ends on a rising edge of the
 60.15 MHz AXI clock and low in the next, without exception. The AXI master
-runs on that AXI clock.
+runs on that AXI clock. The phase is sampled by the AXI clock gate, whose
+clock pin the tree reaches 0.9 ns before the mean register arrival at slow
+(table above), so its hold margin is large and its setup side is the
+tighter one.
 
 Frame buffer and DMA
 --------------------
@@ -53,25 +93,365 @@ Shift runs at 25 MHz on ``clk`` with ``test_mode`` and ``scan_en`` at 1 and
 at 0 and ``test_mode`` at 1. In functional mode ``test_mode`` and
 ``scan_en`` are tied to 0.
 
-Hand-off views
---------------
+Budgets
+-------
+
+Every budget below counts from the mean register clock arrival of the
+level that owns the port, and every port of both levels has a register
+beside its pin.
+
+Top ports
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 40 20 20 20
+
+   * - Port group
+     - Clock
+     - Input, func
+     - Output, func
+   * - ``fb_rd_*``, ``fb_wb_*`` (south)
+     - clk
+     - 3.74 ns (45%)
+     - 3.74 ns (45%)
+   * - ``src_*`` (north)
+     - clk
+     -
+     - 4.20 ns
+   * - ``s_axi_*``, ``irq_*`` (west)
+     - aclk, 16.62 ns
+     - 6.65 ns (40%)
+     - 6.65 ns (40%)
+   * - ``rst_n``, ``aclk_phase``, ``scan_en``, ``test_mode``, ``scan_in*``
+     - clk
+     - 3.32 ns (40%)
+     -
+   * - ``scan_out*``
+     - clk
+     -
+     - 3.32 ns (40%)
+
+In shift mode (40 ns) every input and output gets 16.0 ns (40%).
+
+Each figure is the delay outside the block, so the block keeps the rest of
+the period. Minimum delays are 0 ns on every top port.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition keeps 40% of the period on each port and the top gets 60%,
+in every placement. The minimum input delay is the hop hold budget below,
+taken as a negative delay, so the partition builds the hold delay into its
+own input side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Port group
+     - Max delay, func
+     - Min delay, func
+     - Max delay, shift
+     - Min delay, shift
+   * - ``lane_in_*``, ``lane_id*`` (in)
+     - 4.99 ns (60%)
+     - -0.70 ns slow, -0.60 ns fast
+     - 24.0 ns
+     - the same
+   * - ``chain_in_*`` (in)
+     - 4.99 ns
+     - the same
+     - 24.0 ns
+     - the same
+   * - ``scan_in*`` (in)
+     - 4.99 ns, read only in shift
+     - the same
+     - 24.0 ns
+     - the same
+   * - ``scan_en`` (in)
+     - 3.32 ns (40%)
+     - the same
+     - held at 1
+     - held at 1
+   * - ``rst_n`` (in)
+     - 3.32 ns (40%)
+     - the same
+     - 24.0 ns
+     - the same
+   * - ``lane_out_*``, ``chain_out_*``, ``scan_out*`` (out)
+     - 4.99 ns (60%)
+     - 0 ns
+     - 24.0 ns
+     - 0 ns
+
+``scan_en`` and ``rst_n`` each reach about 3,000 register pins and need
+about 0.4 ns of hold delay near the pins at the fast corner, so the top gets
+40% of the period on those two.
+
+Hop hold budget
+~~~~~~~~~~~~~~~
+
+A partition-to-partition hop joins leaves of branches that part at the
+centre of the quad. The launch is taken early and the capture late, so OCV
+counts on both unshared branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Slow
+     - Fast
+   * - OCV on the launch branch, 5% of 3.0 ns (slow) or 1.95 ns (fast)
+     - 0.15 ns
+     - 0.10 ns
+   * - OCV on the capture branch, the same
+     - 0.15 ns
+     - 0.10 ns
+   * - tap spread
+     - 0.15 ns
+     - 0.15 ns
+   * - hold uncertainty
+     - 0.05 ns
+     - 0.05 ns
+   * - port register spread, 2 x 0.10 ns
+     - 0.20 ns
+     - 0.20 ns
+   * - budget
+     - 0.70 ns
+     - 0.60 ns
+
+The partition's port registers lie 0.16 ns from its mean register
+arrival, more than the 0.10 ns that the budget assumes (signoff/pending,
+``hop_budget``). Flat timing measures every hop with the real spread.
+
+Clock budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Budget, slow
+     - Release run, slow
+     - Release run, fast
+   * - trunk and H-tree, clock pin to partition pin
+     - 1.8 ns
+     - 2.61 to 2.64 ns
+     - 1.19 to 1.21 ns
+   * - partition tree, pin to register
+     - 2.5 ns
+     - 1.35 ns (mean)
+     - 0.60 ns (mean)
+   * - insertion delay, clock pin to any register or SRAM
+     - 5.1 ns (limit)
+     - 4.32 ns
+     - 1.96 ns
+   * - arrival window of the four partition pins
+     - 0.15 ns (limit)
+     - 0.026 ns
+     - 0.020 ns
+   * - port registers from the partition's mean
+     - 0.10 ns
+     - 0.16 ns
+     - 0.07 ns
+   * - skew across the domain
+     - 0.7 ns (limit)
+     - 1.48 ns (over)
+     - 0.70 ns
+
+IR drop
+~~~~~~~
+
+The specification's limit of 3% static drop per rail is shared between
+the levels, because their drops add. The partition is allowed 1.5% (18 mV
+at 1.20 V) from its TopMetal1 supply pins, and the top 1.5% from its
+TopMetal2 straps to those pins. In the release run the partition drops
+0.15% and the top 0.13% (``signoff`` ir, ideal supplies at the pins and
+straps).
+
+Margins in the four placements
+------------------------------
+
+The partition is placed four times, mirrored, so each port group's
+boundary paths differ in length. Flat timing of the release run, with both
+levels' extracted parasitics, gives the worst slack of every port group in
+each placement. Setup in shift mode has 14 ns or more everywhere.
+
+.. list-table:: Worst slack in ns: func setup at slow / func hold at slow / func hold at fast / shift hold at fast
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - u_lane0 (R0)
+     - u_lane1 (MY)
+     - u_lane2 (MX)
+     - u_lane3 (R180)
+   * - lane_in
+     - +3.88 / +2.29 / +0.90 / +0.90
+     - +3.82 / +2.23 / +0.87 / +0.87
+     - +3.65 / +2.35 / +0.89 / +0.89
+     - +4.12 / +2.35 / +0.90 / +0.90
+   * - lane_out
+     - +6.79 / +0.46 / +0.16 / +0.16
+     - +6.01 / +0.66 / +0.23 / +0.23
+     - +6.82 / +0.58 / +0.24 / +0.24
+     - +6.85 / +0.56 / +0.23 / +0.23
+   * - chain_in
+     - +3.59 / +3.38 / +1.19 / +1.19
+     - +3.44 / +2.67 / +1.05 / +1.05
+     - +2.86 / +3.33 / +1.23 / +1.23
+     - +4.22 / +2.55 / +0.98 / +0.98
+   * - chain_out
+     - +3.44 / +2.67 / +1.05 / +1.05
+     - +4.22 / +2.55 / +0.98 / +0.98
+     - +3.79 / +1.78 / +0.73 / +0.73
+     - +2.86 / +3.33 / +1.23 / +1.23
+   * - scan_in
+     - -- / +2.49 / +0.93 / +0.93
+     - -- / +6.45 / +5.00 / +20.84
+     - -- / +6.48 / +4.97 / +20.82
+     - -- / +7.45 / +5.59 / +21.43
+   * - scan_out
+     - +2.20 / +0.88 / +0.29 / +0.29
+     - +2.10 / +0.96 / +0.31 / +0.31
+     - +2.20 / +0.98 / +0.37 / +0.37
+     - +2.20 / +0.97 / +0.35 / +0.35
+   * - reset
+     - +3.50 / +2.20 / +0.82 / --
+     - +3.66 / +2.06 / +0.77 / --
+     - +3.65 / +2.19 / +0.78 / --
+     - +3.59 / +2.23 / +0.81 / --
+
+A dash marks a check that no constrained path crosses in that mode: the
+functional mode times no setup through ``scan_in``, and shift holds
+``rst_n``. Every group holds its budget in all four placements. The
+closest are the partition-to-top hops of ``lane_out`` (+0.16 ns hold at
+fast, at ``u_lane0``) and ``scan_out`` (+0.29 ns).
+
+H-tree
+------
+
+``flow/wfe/clock_tree.tcl`` builds the top's clock tree ahead of the flow's
+tree builder, and ``make top-htree`` runs it alone on the placed database of
+the frozen floorplan (``3_5_place_dp.odb``, rebuilt from the committed files
+when missing). It writes the tree's database to
+``build/wfe/htree/htree.odb`` and a report of the clock arrivals at each
+corner (``taps_slow.rpt``, ``taps_typ.rpt``, ``taps_fast.rpt``), each from an
+OpenROAD session with only that corner's libraries loaded.
+
+The script finds every object by query. It takes the ``clk`` port and its
+net, the four ``wfe_lane`` instances and their clock pins, and the floorplan's
+channel and strip positions from ``flow/wfe/plan.tcl``, which computes them
+from the sizes it finds. Every other clock sink goes to one of four taps by
+its position against the quad. From these it builds a trunk of
+``sg13g2_buf_16`` buffers at most 500 um apart from the clock pin to the
+centre of the quad, and a symmetric tree down the vertical channel to a
+buffer beside each partition clock pin. Four taps (west, east, south and
+north) sit at the mean position of their sinks, each with a root of its
+own for its clock gates, and the AXI clock gate has its own root beside the
+west tap. The flow's tree builder then works only below the taps and gate
+roots, in clusters of eight with buffers every 100 um. Clock nets that span
+more than 300 um or drive more than eight loads are split, and the tap
+balance adds delay buffers until every branch's mean register arrival meets
+the partitions' at the slow corner. No non-default rule is applied, because
+the rule stalled global routing. The router holds the clock nets that clock
+no register pin directly (the trunk, the H-tree and the taps' inner levels)
+on Metal5 and TopMetal1.
+
+After a floorplan change, rebuild the placed database with ``make
+top-detail-place`` and run ``make top-htree`` again. Positions follow from
+the new floorplan, and no coordinate needs editing. The tree database is a
+preview of the flow's own clock tree stage, which runs the same scripts and
+then repairs timing. Its arrivals use placement parasitics.
+
+.. list-table:: Clock arrival from ``make top-htree`` (late, ns, placement parasitics)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``u_lane0/clk`` to ``u_lane3/clk``
+     - 2.624 to 2.653
+     - 1.897 to 1.927
+     - 1.469 to 1.500
+   * - spread of the four partition pins
+     - 0.028
+     - 0.030
+     - 0.031
+   * - west tap, west gate root
+     - 1.813, 1.889
+     - 1.385, 1.425
+     - 1.125, 1.144
+   * - south tap
+     - 2.340
+     - 1.749
+     - 1.394
+   * - east tap, east gate root
+     - 2.867, 2.763
+     - 2.081, 2.018
+     - 1.621, 1.579
+   * - north tap
+     - 3.336
+     - 2.342
+     - 1.774
+   * - AXI gate root
+     - 2.903
+     - 2.108
+     - 1.648
+
+The taps differ because each feeds a tree of its own depth. The balance
+delays every branch to the partitions' mean register arrival, 3.84 ns at
+slow with these parasitics. Routed and extracted, the partition pins are at
+2.61 to 2.64 ns at slow (``make flat-timing``).
+
+Hand-off views
+--------------
+
+``make handoff-views`` writes the views of both levels into
+``build/handoff/wfe_lane`` and ``build/handoff/wfe``, and ``make signoff``
+runs it after the sign-off of both levels. It rebuilds nothing and stops on
+a missing input. ``build/handoff/MANIFEST.txt`` lists each file with its
+size, its sha256 and what it was made from. In the table, ``L`` is the
+level and ``c`` the corner (slow, typ or fast).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
 
    * - View
-     - Contents
-   * - GDS
-     - ``wfe`` with the four ``wfe_lane`` instances and all SRAMs
-   * - LEF
-     - abstract of ``wfe`` with pins, obstructions and TopMetal2 supply
-       pins
-   * - Liberty
-     - timing model of ``wfe`` at the slow, typical and fast corners
-   * - netlist
-     - Verilog netlist of both levels after routing
-   * - SPEF
-     - extracted parasitics of both levels, per corner
-   * - SDC
-     - constraints for the functional and scan-shift modes
+     - Written by
+     - Made from
+   * - ``L.gds``
+     - copy
+     - the level's ``6_final.gds``; the top's has the partitions merged in
+   * - ``L.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - the final database; the partition's Metal5 obstruction is its real
+       Metal5 from the GDS (``open_metal5.py``), as the top was built with
+   * - ``L.v``, ``L.pg.v``
+     - ``write_verilog``, without and with ``-include_pwr_gnd``
+     - the final database, fill cells left out, names as in the sign-off
+       extraction
+   * - ``L_c.lib``
+     - ``write_timing_model``, one OpenROAD session per corner with only
+       that corner's libraries
+     - the final database, the sign-off extraction of that corner, and the
+       functional SDC without ``set_driving_cell``; the top loads the
+       partition's view of the same corner
+   * - ``L_c.spef``
+     - copy
+     - the ``signoff`` extraction of that corner
+   * - ``L_func.sdc``, ``L_shift.sdc``
+     - ``write_sdc``, one session per mode
+     - the mode's SDC in ``constraints/``, read on the final database with
+       the slow extraction
+
+The written SDCs carry the port budgets resolved at the slow corner, so the
+partition's SDC gives the slow hop budget (0.70 ns). At the fast corner the
+budget is 0.60 ns, which is what the partition's fast Liberty view was
+written with.

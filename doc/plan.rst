@@ -441,10 +441,15 @@ channel from the centre beside the partitions' branch, because its 1,800
 sinks spread across the die's width and need the deepest tree. The clock
 gates of each side (the slot entries' and the waveform outputs', all but
 the AXI gate) hang on a gate root of their own beside the tap, fed from the
-same point. A gate adds about 0.9 ns at the slow corner and the tree behind
+same point. The AXI gate has a root of its own beside the west tap, so that
+the balance can delay it like any other branch. A gate adds about 0.9 ns at the slow corner and the tree behind
 it about 1.2 ns more, so a gate on a leaf of the tap's tree clocked its
 registers 2 ns after the ungated ones. The flow's tree builder works only
 below the taps and gate roots and on the nets behind the clock gates.
+After it, every clock net whose loads span more than 300 um or number more
+than eight is split into groups of at most eight within 150 um, each behind
+a buffer, so that no leaf runs far and the kit's fanout limit of eight
+holds.
 
 After the tree, ``clock_balance.tcl`` measures at the slow corner the mean
 register arrival of each branch (each tap and gate root, and the
@@ -454,9 +459,13 @@ partitions' branch is delayed on both halves alike when another branch is
 later, and every other branch gets buffers ahead of its tap or gate root
 until its mean reaches the target. Each SRAM clock pin is then delayed to
 within 0.3 ns of the target, no closer, because the SRAM read path gains
-what its clock leads. The router takes every net of the clock network, the
-leaves too, as a clock net, and holding them all on Metal5 and TopMetal1
-overflowed TopMetal1, so the tree's nets share the signal layers for now.
+what its clock leads. The global router holds a clock net on Metal5 and
+TopMetal1 when it clocks no register pin directly. That covers the trunk,
+the H-tree, which ends on a buffer beside each partition clock pin, and the
+inner levels of the taps' trees. The leaf nets use the signal layers. The
+detailed router takes its layer range from the signal range, so that range
+reaches TopMetal1 during detailed routing, while the signal guides stay on
+Metal2 to Metal5.
 
 .. list-table:: Insertion delay, slow corner (planned)
    :header-rows: 1
@@ -499,6 +508,57 @@ setup side is tighter. At slow, the input can arrive 40% of the period
 about 8.61 ns. After 0.25 ns of setup uncertainty and about 0.2 ns for the
 latch's setup and the short wire, about 0.5 ns remains. These are estimates,
 and flat timing checks the real path.
+
+The tree as built
+~~~~~~~~~~~~~~~~~
+
+The release run (runs/release.rst) built the tree above with 2,690 clock
+buffers, 277 clock inverters and 41 clock gates. The balance at the slow
+corner, with placement parasitics, found the partitions' registers at
+3.51 ns and the top's branches between 2.77 ns (north tap) and 3.82 ns
+(south tap). It delayed the partitions' branch by three buffers on each half
+and the other branches by 1 to 10 buffers, to 3.84 ns, and the 88 wide or
+large clock nets were split with 207 buffers. The router laid 110,027 um of
+the clock nets on TopMetal1. Flat timing of the routed block, with
+extracted parasitics, gives:
+
+.. list-table:: Clock as built, release run
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - partition clock pins
+     - 2.61 to 2.64 ns
+     - 1.70 to 1.73 ns
+     - 1.19 to 1.21 ns
+   * - tap spread (limit 0.15 ns)
+     - 0.026 ns
+     - 0.022 ns
+     - 0.020 ns
+   * - insertion delay, latest sink (limit 5.1 ns)
+     - 4.32 ns
+     - 2.81 ns
+     - 1.96 ns
+   * - skew across the domain (limit 0.7 ns)
+     - 1.48 ns
+     - 0.98 ns
+     - 0.70 ns
+   * - partition tree, mean register arrival after its pin
+     - 1.35 ns
+     - 0.87 ns
+     - 0.60 ns
+
+The trunk and H-tree take 2.6 ns at slow against the planned 1.8 ns, and
+the partition tree 1.35 ns against 2.5 ns, so the insertion delay stays
+under its limit. The skew fails. The earliest sinks are the waveform SRAM
+clocks (2.84 ns at slow), which the balance had placed 0.3 ns before the
+target with placement parasitics but which came out faster once routed on
+Metal5 and TopMetal1. The latest are slot-entry registers behind their
+clock gates (4.32 ns). Six tree nets still have 9 to 107 um of Metal4 past
+their pin access (runs/release.rst).
 
 Hold between partitions
 -----------------------
@@ -794,32 +854,38 @@ Sign-off levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 22 24
+   :widths: 14 34 16 18 18
 
    * - Level
      - Sign-off configuration
-     - Cells (planned)
+     - Cells (first estimate)
      - Cells at first synthesis
+     - Cells, release run
    * - wfe_lane
      - ``signoff/wfe_lane.toml``, limits in ``signoff/wfe_lane.limits.toml``
      - 17,000
      - 14,108
+     - 14,107
    * - wfe
      - ``signoff/wfe.toml``, limits in ``signoff/wfe.limits.toml``
      - 15,000 of its own, 83,000 in all
      - 27,685 of its own, 84,117 in all
+     - 28,618 of its own, 85,046 in all
 
 The counts are Yosys cells of the full-size RTL at NUM_SLOTS = 32, with
-ABC's buffers in (commit 0d6470d for the top, a9e957a for the partition).
-The total is within 1.4% of the plan, but the split is not. The partition
-is 17% under its estimate, mostly because its per-slot counters and
-pending table map to fewer gates than planned. The top is 85% over,
-because the slot table keeps a submission-order list and a registered
-read port beside its 32 rectangles, and the waveform SRAMs need band-local
-registers. NUM_SLOTS moves both levels the same way, so no value in 16 to
-32 brings both nearer: 16 would bring the top near 15,000 but take the
-partitions further under and drop half the slots. We keep 32, the planned
-value, which gives the nearest total and the full function.
+ABC's buffers in, as ``signoff`` counts them (first synthesis at commit
+0d6470d for the top and a9e957a for the partition, and the release run of
+runs/release.rst). The design is off the first estimate in its split, not
+in its total, which is 2.5% over the plan. The partition is 17%
+under, mostly because its per-slot counters and pending table map to fewer
+gates than we estimated. The top is 91% over, because the slot
+table keeps a submission-order list and a registered read port beside its
+32 rectangles, the waveform SRAMs need band-local registers, and each
+partition gets its own feed registers. NUM_SLOTS moves both levels the same
+way, so no value in 16 to 32 brings both nearer: 16 would bring the top
+near 15,000 but take the partitions further under and drop half the
+slots. We keep 32, the planned value, which gives the nearest total and the
+full function, and we neither pad the partition nor cut the top.
 
 Flat timing of both levels together with extracted parasitics, the tap
 spread, insertion delay, skew, hold-buffer area, clock slew, TopMetal2

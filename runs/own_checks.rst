@@ -39,6 +39,25 @@ in tests/cases/, except the two that need a built database, named below.
    * - ``make reset-sim``
      - the RTL of 49a1846 (runs/reset_sim.rst)
      - unknown writeback data after reset, exit 1
+   * - ``scripts/flat_timing.py``, report inputs
+     - the partition's parasitics folder without ``fast_1p32V_m40C.spef``,
+       and then ``--orientations R0,MY,R180,MX`` against the routed top's
+       DEF (inputs of runs/top_route2.rst)
+     - ``FLAT TIMING FAIL: missing input`` with the SPEF's path, and
+       ``orientation of u_lane2: MX in the DEF, R180 given``, exit 1 each
+   * - ``make top-htree``
+     - the placed top of runs/top_route3.rst with ``u_lane2/clk``
+       disconnected, the same on the tree database, and a missing
+       partition LEF
+     - ``FLW-0930 clock tree: 3 partition clock pins``, ``FLW-0945 htree:
+       u_lane2 has 0 input pins that the clock reaches``, ``top-htree:
+       missing partition view``, a make error each
+   * - ``make handoff-views``
+     - the partition's fast SPEF missing, the top's typical SPEF in place
+       of the partition's, and the partition's typical Liberty missing
+     - ``handoff: missing input``, ``leaves 20278 drivers with loads in
+       wfe_lane not fully annotated``, ``handoff: missing input``, a make
+       error each
 
 The scan shift simulation passed on the signed-off partition (four chains
 of 758 flops, 8 s), and the hold-buffer share, utilization and TopMetal2

@@ -140,6 +140,16 @@ overflow and DRC are not reached before routing, so those columns say so.
      - 9,192
      - not run
      - not recorded
+   * - `release <release.rst>`_
+     - wfe
+     - c78cf3b (make signoff from an empty build; wfe_lane SIGNOFF PASS)
+     - GDS, full sign-off run (fails)
+     - -3.866 (extracted)
+     - -123.5 (flat)
+     - +0.032 at fast
+     - 3,471 signal layers, 6,238 TopMetal1
+     - 15 Metal5 shorts at the partition edge; DRC decks 0
+     - 841,428 (44,074 cells)
    * - `extra_decks <extra_decks.rst>`_
      - wfe
      - the GDS of top_route2 (4272532)
