@@ -36,7 +36,10 @@ lists the pending items as failures, as release bars do.
 The top's ``drc`` check ran 590 rules of the kit's decks with no marker.
 It failed only because ``signoff/pending`` still held the ``wfe:drc`` row
 of the older layout, which the command asks to remove, and it is removed
-with this record.
+with this record. With the pending file of this record, ``signoff run
+--only drc,lvs`` and ``--only routing,antenna,clocks,electrical,slack,record``
+on the same build give drc PASS and every other miss as open, matched by
+its row.
 
 What the run built
 ------------------
