@@ -4,7 +4,10 @@ Cerredo-WFE design review
 The plan was reviewed before design work began, by working concrete cases
 through it by hand and recomputing its budgets. Rows R1 to R10 come from
 that review. A second review of the specification, once the ports and
-protocols were fixed, added rows S1 to S4. Every fix is in the Cerredo-WFE
+protocols were fixed, added rows S1 to S4. Rows T1 to T10 come from a
+review of the second top floorplan, its pin plan and its clock plan, by a
+reviewer who had no part in them and was given the requirements and the
+specification only. Every fix is in the Cerredo-WFE
 specification or the Cerredo-WFE interface. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the case.
 
@@ -165,3 +168,100 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        mean, more than the 0.10 ns that the budget assumes; flat timing
        still meets hold on every partition hop, by 0.16 ns or more at fast
        (runs/release.rst)
+   * - T1
+     - A top register that launches into a partition (a lane feed, the
+       chain start, a partition reset register or a lockup latch) has no
+       bound but the skew share. With the capturing partition 0.15 ns late
+       on the tap spread, its port register 0.10 ns late and the top's
+       register 0.175 to 0.275 ns early, the clocks differ by 0.43 to
+       0.53 ns, against 0.35 ns in the hop budget, so top-to-partition hops
+       need 0.78 to 0.88 ns of hold at slow and 0.68 to 0.78 ns at fast.
+     - medium
+     - No change to the budget. The budget serves the partition's own flow.
+       At the top, every top-to-partition path is timed against the
+       partition's timing views, which carry the budget as hold arcs at its
+       input pins, at the real clock arrivals, and flat timing checks each
+       such path at every placement.
+     - hold at the top (signoff slack) and flat timing's
+       top_to_partition group and port groups (runs/release.rst: +0.77 ns
+       at fast)
+   * - T2
+     - The balance moves each branch's mean, while skew and insertion are
+       set by the earliest and latest sinks. With the release run's
+       0.48 ns tail behind the slot-entry gates and SRAMs led by 0.15 ns, a
+       partition sink 0.275 ns early gives 0.755 ns of skew.
+     - medium
+     - The balance logs the earliest and latest register of each branch,
+       and runs again on global-route parasitics. The slot-entry gates and
+       their registers are now in the compact control block, which shortens
+       the gated trees. Flat timing judges skew on every sink.
+     - flat timing skew at slow, typical and fast (next full run)
+   * - T3
+     - The plan took fast-corner latencies as 0.65 of slow (mean 2.8 ns),
+       while the release run measured 0.45 (insertion 1.96 ns against
+       4.32 ns). An SoC flop balanced to 2.8 ns would meet a north output
+       launched at about 1.8 ns.
+     - medium
+     - The plan states the measured ratio, and the integration notes give
+       the measured mean arrival per corner for the SoC.
+     - flat timing's port register arrival per corner (runs/release.rst)
+   * - T4
+     - The plan said Metal5 stripes cross every SRAM's Metal4 supply pins,
+       but the waveform SRAMs stand turned, with their pins parallel to
+       Metal5, so such a grid would join none of them.
+     - medium
+     - Text only: the turned SRAMs already have a macro grid of their own
+       with TopMetal1 stripes (``flow/wfe/pdn.tcl``). The plan now says so.
+     - grid and power checks of signoff (runs/release.rst)
+   * - T5
+     - With the east band's columns reaching the core's top edge, the 171
+       builder and host nets could reach the band's registers only over
+       the inner column on Metal5 (224 tracks, 76% used) or down the
+       40 um gap.
+     - low
+     - The east band's columns end level with the quad's top, so the north
+       band runs on over the band and the nets drop straight into its
+       register strip.
+     - global routing of the second floorplan (runs/top_floorplan2.rst)
+   * - T6
+     - Region arithmetic: the control block's height and the strip's width
+       were misstated (the strip is 191.22 um, not 171 or 181 um).
+     - low
+     - The figures are restated from ``plan.tcl``, with the rounding to the
+       track grid.
+     - floorplan log of runs/top_floorplan2.rst
+   * - T7
+     - The hold-buffer estimate counts one delay cell per padded input, but
+       at fast a cell gives about 0.25 to 0.32 ns against a 0.60 ns budget.
+     - low
+     - None needed: at two or three cells per input the share is still
+       about 5% of the top's cell area, under the 10% limit.
+     - the hold-buffer share of layout figures (runs/release.rst: 1.80%)
+   * - T8
+     - The gate-root nets were in neither layer list, so the router would
+       keep them on Metal5 and TopMetal1 with every gated tree's top.
+     - low
+     - After the first global route, ``global_route.tcl`` routes again as
+       signal nets every clock net outside the tree's own nets that drives
+       only buffers and inverters (the router marks every net of a clock
+       network as a clock net, so marking them beforehand had no effect).
+       The plan says so.
+     - global routing of runs/top_floorplan2.rst (TopMetal1 overflow before
+       and after)
+   * - T9
+     - The detailed router's signal range reaches TopMetal1, while the top
+       may route signals only up to Metal5.
+     - low
+     - Kept, because the router refuses clock guides above its signal
+       range. Signal guides end at Metal5, and the layout figures now fail
+       on any net that is not a clock net and has wire on TopMetal1.
+     - layout figures, ``wfe signal nets on TopMetal1``
+   * - T10
+     - The plan placed the AXI clock gate near the clock root, at the
+       south-west corner and on a root beside the west tap, and derived
+       the ``aclk_phase`` margins from the first.
+     - low
+     - The plan states the one that the flow builds (a root of its own
+       beside the tap of its side, with the balance's delay behind the gate)
+       and derives the margins from it.
+     - axi and slack checks of signoff

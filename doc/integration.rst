@@ -446,12 +446,12 @@ level and ``c`` the corner (slow, typ or fast).
    * - ``L_c.spef``
      - copy
      - the ``signoff`` extraction of that corner
-   * - ``L_func.sdc``, ``L_shift.sdc``
-     - ``write_sdc``, one session per mode
+   * - ``L_m_slow.sdc``, ``L_m_fast.sdc`` for each mode m (func, shift)
+     - ``write_sdc``, one session per mode and hold corner
      - the mode's SDC in ``constraints/``, read on the final database with
-       the slow extraction
+       that corner's extraction
 
-The written SDCs carry the port budgets resolved at the slow corner, so the
-partition's SDC gives the slow hop budget (0.70 ns). At the fast corner the
-budget is 0.60 ns, which is what the partition's fast Liberty view was
-written with.
+The written SDCs carry the port budgets resolved at their corner, so the
+partition's slow SDC gives the slow hop budget (0.70 ns) and its fast SDC
+the fast one (0.60 ns), the same values with which its slow and fast
+Liberty views were written.

@@ -160,7 +160,7 @@ the plan uses 11.
      - beside the macro's pin edge
    * - 2
      - lane feed
-     - ``wfe``, lane strip (south) or north band
+     - ``wfe``, lane strip (lower lanes) or stream logic (upper lanes)
    * - 3
      - lane input
      - ``wfe_lane``, at the pins
@@ -421,16 +421,22 @@ synchronous to the core. The SoC's clock controller gives its phase on
 AXI clock, and ``u_aclk_gate`` passes exactly those clk edges. The SDC
 declares aclk as a clock generated at the gate's output from edges 1, 2 and
 5 of clk. In shift mode the gate's test enable passes every edge, and aclk
-is not declared. The gate sits by the clock root, so its own clock arrives
-early, and the aclk tree behind it is built to the same sink arrival as
-clk.
+is not declared. The gate's clock pin hangs on a root of its own beside
+the tap of its side, and the balance delays that root until the AXI
+registers behind the gate reach the same arrival as the rest of the
+domain. That delay sits behind the gate, ahead of the aclk tree, so that
+aclk's source latency is only the gate's own clock arrival, about 1 ns at
+slow. With the delay ahead of the gate, the flow's two-corner timing took
+the slow source latency at the fast corner as well and repaired hold on
+misses that do not exist.
 
 The clock enters at the south-west corner. ``flow/wfe/clock_tree.tcl``
 builds the tree ahead of the flow's tree builder, from positions that it
 computes from the floorplan. A trunk of ``sg13g2_buf_16`` buffers, at most
-500 um apart, runs east along the pin strip under the control strip, north
-up the strip's centre line and east along the horizontal channel to the
-centre of the quad, 3.1 mm in all. From the centre a symmetric tree runs
+500 um apart, runs east along the pin strip under the west band's
+columns, north up the centre line of the strip beside the quad and east
+along the horizontal channel to the centre of the quad, about 3.2 mm in
+all. From the centre a symmetric tree runs
 north and south along the vertical channel, with a buffer halfway and a
 node at each end, and each node drives the two partition clock pins there.
 The four pins are mirror images about the centre. Four taps serve the
@@ -458,14 +464,24 @@ partition views record). The latest of them sets the target. The
 partitions' branch is delayed on both halves alike when another branch is
 later, and every other branch gets buffers ahead of its tap or gate root
 until its mean reaches the target. Each SRAM clock pin is then delayed to
-within 0.3 ns of the target, no closer, because the SRAM read path gains
-what its clock leads. The global router holds a clock net on Metal5 and
-TopMetal1 when it clocks no register pin directly. That covers the trunk,
-the H-tree, which ends on a buffer beside each partition clock pin, and the
-inner levels of the taps' trees. The leaf nets use the signal layers. The
-detailed router takes its layer range from the signal range, so that range
-reaches TopMetal1 during detailed routing, while the signal guides stay on
-Metal2 to Metal5.
+within 0.15 ns of the target, no closer, because the SRAM read path gains
+what its clock leads, and the skew limit leaves no more. The balance runs
+once more at global routing, on the global router's parasitics, before
+the first repair there. The release run showed why: there the SRAM clocks,
+behind nets that the router had put on Metal5 and TopMetal1, arrived
+0.7 ns earlier than the placement estimate had given, and skew was
+1.48 ns at slow (runs/release.rst).
+
+The global router holds a clock net on Metal5 and TopMetal1 when it clocks
+no register pin directly. The trunk, the H-tree, which ends on a buffer
+beside each partition clock pin, and the feeds to the taps and gate roots
+keep that range. The tree builder's nets below the taps and gate roots are
+routed again as signal nets right after the first global route, so that
+they use the signal layers like the leaves (on TopMetal1 they overflowed it
+6,238 times in the release run). The router marks every net of a clock
+network as a clock net, so they cannot simply be marked beforehand. The detailed router takes its layer range from the signal
+range, so that range reaches TopMetal1 during detailed routing, while the
+signal guides stay on Metal2 to Metal5.
 
 .. list-table:: Insertion delay, slow corner (planned)
    :header-rows: 1
@@ -489,8 +505,12 @@ Metal2 to Metal5.
 
 That leaves 0.8 ns for growth. The first tree measures these shares, and
 the partition tree is redesigned if it is over its share. The mean register
-arrival is therefore about 4.3 ns at the slow corner and, taking fast-corner
-latencies as about 0.65 of slow, about 2.8 ns at the fast corner.
+arrival is therefore about 4.3 ns at the slow corner. Fast-corner latencies
+came out at about 0.45 of slow in the release run (insertion 1.96 ns
+against 4.32 ns), so the mean is about 1.9 ns at fast. The integration
+notes give the measured arrival per corner. Note that the insertion limit
+binds the latest sink, not the mean, so the growth margin is counted from
+the latest sink.
 
 The skew limit of 0.7 ns covers the whole domain, both levels together. We
 share it as 0.40 ns inside a partition and 0.15 ns of tap spread, which
@@ -500,14 +520,14 @@ no more than 0.075 ns outside that band on either side.
 Port budgets count from the block's mean register clock arrival, not from
 the clock port, because the clock reaches the registers about 4.3 ns after
 it enters. The SoC clocks its interface flops, and the flop that makes
-``aclk_phase``, balanced to that arrival. For ``aclk_phase`` this gives a
-large hold margin, since it changes no earlier than about 4.3 ns after the
-edge at slow, while the gate near the root samples it at about 0.3 ns. The
-setup side is tighter. At slow, the input can arrive 40% of the period
+``aclk_phase``, balanced to that arrival. The AXI gate samples
+``aclk_phase`` at its own clock arrival, about 1 ns at slow (above). The
+input changes no earlier than about 4.3 ns after the edge, which leaves
+about 3 ns of hold margin. At slow it can arrive 40% of the period
 (3.32 ns) after 4.3 ns, at 7.62 ns, and the gate samples at the next edge,
-about 8.61 ns. After 0.25 ns of setup uncertainty and about 0.2 ns for the
-latch's setup and the short wire, about 0.5 ns remains. These are estimates,
-and flat timing checks the real path.
+about 9.3 ns. After 0.25 ns of setup uncertainty and about 0.2 ns for the
+latch's setup and the wire from the corner, about 1.2 ns remains.
+These are estimates, and the axi and slack checks time the real path.
 
 The tree as built
 ~~~~~~~~~~~~~~~~~
@@ -705,8 +725,9 @@ The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. A partition is allowed 1.5% (18 mV at 1.20 V) from
 its TopMetal1 supply pins, and the top 1.5% from its TopMetal2 straps to
 those pins. The partition's grid is Metal5 and TopMetal1. SRAM supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!`` on Metal4) are crossed by Metal5 stripes
-in a macro grid. TopMetal2 carries power only, and its lines wider than
+(``VDD!``, ``VDDARRAY!``, ``VSS!`` on Metal4) run along the macro's length,
+so a macro lying flat is crossed by Metal5 stripes and a turned one by
+TopMetal1 stripes, each orientation in a macro grid of its own. TopMetal2 carries power only, and its lines wider than
 5 um keep 5 um apart where they run side by side for more than 50 um.
 
 Partition floorplan
@@ -721,8 +742,8 @@ margin for the pins and the grid's edge we plan about 950 x 950 um.
 The LUT macro is placed in the south-west corner, flipped so that its pin
 edge, the south edge in the library view, faces the core. The lane, clock,
 reset, lane-id and scan pins (about 54) sit on the south edge next to the
-east corner. The 66 chain pins sit on the east edge next to the north
-corner. The partition routes signals on Metal1 to Metal4 under its Metal5
+east corner. The 66 chain pins sit on the north edge next to the east
+corner (see Top floorplan for why). The partition routes signals on Metal1 to Metal4 under its Metal5
 and TopMetal1 grid, and its supply pins are on TopMetal1. The outline is
 fixed at RTL freeze, from the first synthesis.
 
@@ -742,112 +763,196 @@ pair, and reach the rails through the TopMetal1 stripes.
 Top floorplan
 -------------
 
-The top places the partitions 2 by 2 with 50 um channels, so the quad is
-2 x 950 + 50 = 1,950 um square.
+The top places the partitions 2 by 2 with channels of at most 50 um. The
+partition is 859.20 x 861.84 um, and two partitions on the 0.48 x 0.42 um
+placement grid lie a whole number of steps apart, so the channels are
+49.92 um across (104 sites) and 49.98 um up (119 tracks), the widest
+on-grid widths within the limit. The quad is 1,768.32 x 1,773.66 um.
+Everything else is placed around the quad by data flow, and
+``flow/wfe/plan.tcl`` computes every position from the macro sizes and the
+measured area of the units.
 
-.. list-table:: Partition placement
+.. list-table:: Partition placement and pin groups
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 12 14 12 31 31
 
    * - Instance
      - Position
      - Orientation
-     - Lane pins face
+     - Lane, clock and scan pins face
+     - Chain pins face
    * - u_lane0
      - south-west
      - R0
-     - south band
+     - south end of the vertical channel
+     - horizontal channel, west of the centre
    * - u_lane1
      - south-east
      - MY
-     - south band
+     - south end of the vertical channel
+     - horizontal channel, east of the centre
    * - u_lane2
      - north-west
      - MX
-     - north band
+     - north end of the vertical channel
+     - horizontal channel, west of the centre
    * - u_lane3
      - north-east
      - R180
-     - north band
+     - north end of the vertical channel
+     - horizontal channel, east of the centre
 
-With these orientations every partition's lane pins lie at an end of the
-vertical channel, and all four chain pin groups meet at the centre of the
-quad. The 512x64 macro is 784.48 x 191.34 um.
+The partition's chain pins sit on its north edge next to its east corner,
+each input bit beside its output bit. With the four orientations above,
+all four groups face the horizontal channel beside the centre of the quad.
+The chain runs ``u_lane0``, ``u_lane1``, ``u_lane3``, ``u_lane2``, and with
+identical partitions in these orientations its hops are all short only
+when the four groups meet at the centre: a group on a west or south edge
+would put the ``u_lane0`` to ``u_lane1`` hop, or the ``u_lane1`` to
+``u_lane3`` hop, across the whole quad. So the two hops between the west
+and east halves cross the vertical channel's mouth (at most about 370 um
+each), the ``u_lane1`` to ``u_lane3`` hop crosses the horizontal channel
+straight (50 um), and the chain's two ends (``u_lane0``'s input and
+``u_lane2``'s output, 66 signals) run west along the horizontal channel
+into the control block, whose south-east corner sits at the channel's west
+end. None of the chain uses the vertical channel. An earlier plan put the
+chain pins on the east edge, where all four groups and both ends shared the
+vertical channel's centre with the traffic between the north and south
+bands (runs/release.rst).
 
-.. list-table:: Bands
+.. list-table:: Regions of the top
    :header-rows: 1
-   :widths: 14 14 72
+   :widths: 16 24 60
 
-   * - Band
+   * - Region
      - Size
      - Contents
-   * - south
-     - 1,950 x 500 um
-     - ``u_inbuf0`` and ``u_inbuf1`` in a row, pins up, and ``u_wbbuf0``
-       and ``u_wbbuf1`` above them, pins down, each pair either side of a
-       380 um centre column. The stream logic lies between the rows, and
-       the ``fb_*`` pins, port registers and staging registers lie in the
-       centre column. The lane strip for ``u_lane0`` and ``u_lane1`` runs
-       under the quad.
-   * - north
-     - 1,950 x 200 um
-     - lane registers for ``u_lane2`` and ``u_lane3``, lane alignment and
-       north output registers, ``src_*`` pins
-   * - west
-     - 525 x 2,650 um
-     - ``u_wave0`` to ``u_wave3`` in two columns of two, turned so that
-       their pin edges face each other (about 480 x 1,600 um with the
-       registers between them). ``wfe_axi``, ``wfe_regs``, ``wfe_slots``
-       and ``wfe_lutgen`` use the rest. ``s_axi_*`` and ``irq_*`` pins, and
-       at the south-west corner ``clk``, ``rst_n``, ``aclk_phase``, the
-       test pins, ``u_rst_sync`` and ``u_aclk_gate``.
-   * - east
-     - 525 x 2,650 um
-     - ``u_wave4`` to ``u_wave7`` the same way
-   * - channels
-     - 50 um
-     - the clock tree, the chain hops at the centre, the chain's two ends
-       along the west half of the horizontal channel (66 signals), and the
-       lower lanes' codes and valids north along the vertical channel
-       (6 signals)
+   * - control block
+     - 723.44 x 952.98 um, north-west corner
+     - ``wfe_axi``, ``wfe_regs``, ``wfe_slots``, ``wfe_lutgen`` and the
+       shared part of ``wfe_wave``, including the slot-entry clock gates and
+       their registers; ``s_axi_*`` and ``irq_*`` pins on its west edge
+   * - west band
+     - 542.22 um wide, south of the control block
+     - ``u_wave0`` to ``u_wave3`` in two columns of two, standing on the
+       30 um pin strip, pin edges facing each other across the band's
+       waveform registers (160 um apart); a 191.22 um strip between the
+       inner column and the quad (171.22 um of rows inside the halos), left
+       free for buffers and the north-south routes
+   * - east band
+     - 582.54 um wide
+     - ``u_wave4`` to ``u_wave7`` in two columns the same way, ending level
+       with the top of the quad so that the north band runs on over the
+       band, and a 40.32 um gap to the quad
+   * - south band
+     - 1,768.32 x 697.20 um under the quad
+     - ``u_inbuf0`` and ``u_inbuf1`` in a row at the core's edge, pins up,
+       ``u_wbbuf0`` and ``u_wbbuf1`` above them, pins down, the stream logic
+       between the rows, the ``fb_*`` pins in the 200 um corridor between
+       the macros of each row, and the lane strip with the feed and collect
+       registers of ``u_lane0`` and ``u_lane1``. The feed registers of
+       ``u_lane2`` and ``u_lane3`` stay with the stream logic, because
+       their enables are muxes there, fed back from the registers' outputs:
+       placed in the north band, each bit crossed the quad twice
+   * - north band
+     - 1,768.32 x 110.88 um over the quad
+     - the collect registers of ``u_lane2`` and ``u_lane3``, the lane
+       alignment and north output registers, ``src_*`` pins
+   * - corner
+     - south-west
+     - ``clk``, ``rst_n``, ``aclk_phase`` and the test pins, the reset
+       synchronizer and the AXI clock gate
 
-The outline is then 525 + 1,950 + 525 = 3,000 um wide and 500 + 1,950 + 200
-= 2,650 um high, about 3.0 x 2.65 mm. The 12 macros take 1.80 mm2 of the
-4.15 mm2 of bands, so the top's 345,000 um2 of cells sit at a low density
-and the outline is set by the quad and the macros. The upper lanes' feed
-and writeback run through the west and east bands, one lane each side. They
-are single-cycle hops between top registers and need no relay at 8.31 ns.
+The control block holds 344,741 um2 of cells (15,221 cells after scan
+replacement, counted at the floorplan). It is sized to be 60% full after
+20% growth in repair and the clock tree, which is 50% at placement, under
+the placer's target density of 55%. Its height is what the core leaves
+above the west band's columns, which end at 1,652.80 um (the pin strip
+rounded down to the 0.42 um track grid, 63.84 um, and 1,588.96 um of
+column), less a 10 um halo: 952.98 um up to the core's top edge at
+2,615.76 um. Its width follows from its area (344,741 x 1.2 / 0.6 /
+952.98 = 723.5 um, with the 10 um halo to the quad taken from it on the
+0.48 um grid, 723.44 um). The strip between the west band's inner column
+and the quad is what the block's width leaves, 191.22 um, where a strip of
+378 um had held the same logic along the whole core height. The die is
+3,152.16 x 2,649.78 um (8.35 mm2, under the die-area goal of the
+release outline) and the core 3,084.96 x 2,581.74 um.
 
-A 50 um channel holds about 100 tracks per routing layer, about 200 on the
-two layers that run along it (0.48 um pitch vertical, 0.42 um horizontal).
-The vertical channel carries about 72 signals (the 6 code and valid signals
-and the two 33-signal chain hops across it), and the horizontal one about
-66. The top routes signals on Metal1 to Metal5, runs the clock tree on
-Metal5 and TopMetal1, and uses TopMetal2 for power only. The outline is
-planned and is fixed at RTL freeze from the partition size, the SRAM rows
-and the top logic as synthesized.
+The slot table, its readers (the table builder and the host read port) and
+the registers are one block, so the slot table's nets stay inside it, the
+builder reads the west band's waveform registers across the block's south
+edge, and it reads the east band's along the north band. The east band's
+columns end level with the top of the quad for that reason: the north
+band then runs on over the east band, and the words drop straight into the
+band's register strip between the columns.
 
-The trial netlist changed the plan in three ways. The partition came out at
-859.20 x 861.84 um, and the floorplan script computes every position from
-the sizes it finds, on the 0.48 x 0.42 um placement grid. Two partitions on
-that grid are a whole number of steps apart, and 50 um is not one, so the
-channels are 49.92 um across and 49.98 um up, the widest on-grid width
-within the limit. The top logic is about twice the planned 345,000 um2, so
-the west band gets a control strip between its inner SRAM column and the
-quad, with the table builder fenced at its north end. The two bands'
-waveform registers are fenced between each band's facing SRAM pin edges, so
-the east band's 64-bit builder word reaches the builder along the north
-band and not through the channels. The die is then 3123.84 x 2593.08 um.
+Routes across the quad
+~~~~~~~~~~~~~~~~~~~~~~
 
-Two more changes came with scan and the first route. The plan measures the
-units after scan replacement, which makes the stream and control areas 16%
-and 19% larger, and the gap between each band's facing SRAM columns is
-160 um, because at 80 um global routing overflowed along the two pin edges
-with about 1,400 SRAM pins. The die is 3339.36 x 2649.78 um and the core
-3272.16 x 2581.74 um. The partition's abstract blocks only its own Metal5
-shapes, so the top routes east-west on Metal5 over the quad. Nothing can
-cross a partition north-south, since the partitions route signals on
-Metal2 to Metal4.
+The partitions route signals on Metal2 to Metal4, and their abstract blocks
+those layers over the whole partition, so nothing crosses a partition
+north-south. Metal5 runs east-west, and the partition's Metal5 stripes
+(every 75.6 um) leave about 91% of its Metal5 tracks free, so the top may
+cross a partition east-west on Metal5. Global routing must see exactly
+those tracks. The router merges a block's obstructions on each layer into
+one rectangle, which blocks Metal5 over the whole partition, so the
+partition is given to the router as a cover cell while it builds its grid,
+and each Metal5 stripe then counts alone. The table counts the nets that leave each region for
+another, from the floorplan database, with the route planned for them and
+the tracks of that route after the global router's layer adjustments
+(Metal2 and Metal3 keep 65% of their tracks, Metal4 and Metal5 85%; pitch
+0.48 um across and 0.42 um up).
+
+.. list-table:: Nets across the quad (planned)
+   :header-rows: 1
+   :widths: 34 10 30 14 12
+
+   * - Nets
+     - Count
+     - Route
+     - Tracks
+     - Use
+   * - control block to the east band (builder and host words)
+     - 171
+     - north band, east-west on Metal3 and Metal5, then down into the
+       band's register strip
+     - 396
+     - 43%
+   * - stream logic to the north band and the upper partitions (upper
+       lanes' feed, collect and alignment)
+     - 90
+     - vertical channel, north-south on Metal2 and Metal4
+     - 155
+     - 58%
+   * - control block to the stream logic (configuration, status, table
+       writes)
+     - 75
+     - west strip, north-south
+     - 597
+     - 13%
+   * - chain ends and hops
+     - 132
+     - horizontal channel beside the centre, east-west on Metal3 and Metal5
+     - 178
+     - 74%
+
+The horizontal channel carries 132 nets only over the 400 um beside the
+centre, where the hop nets cross. There the partitions' Metal5 between the
+channel and their outermost stripe (42.8 um) adds about 87 tracks on each
+side, which brings the use to 38%. Elsewhere in the channel only the 66
+chain ends run, 37% of its tracks. The vertical channel carries no chain
+net.
+
+Clock tree layers
+~~~~~~~~~~~~~~~~~
+
+The trunk, the H-tree to the buffers beside the partition clock pins, the
+feeds from the trunk and the H-tree to the top's taps and gate roots, and
+the balance's delay buffers on those feeds run on Metal5 and TopMetal1. The
+tree builder's nets below the taps and gate roots run on the signal layers,
+with the leaves. TopMetal1 carries the core's power
+stripes (3.2 um every 75.6 um), which leave about 20 of every 23 tracks,
+so the tree's few dozen nets use a small share of it.
 
 Sign-off levels
 ---------------

@@ -58,6 +58,12 @@ in tests/cases/, except the two that need a built database, named below.
      - ``handoff: missing input``, ``leaves 20278 drivers with loads in
        wfe_lane not fully annotated``, ``handoff: missing input``, a make
        error each
+   * - ``scripts/check_floorplan.py``, chain pins on the north edge
+     - the placed partition of the release run (commit c78cf3b), whose
+       chain pins are on the east edge on Metal3
+     - 132 problems (each of the 66 chain pins ``is not on the north
+       edge`` and ``is on Metal3, not Metal4``), ``FLOORPLAN FAILED``,
+       exit 1
 
 The scan shift simulation passed on the signed-off partition (four chains
 of 758 flops, 8 s), and the hold-buffer share, utilization and TopMetal2

@@ -12,7 +12,7 @@ CORNERS = ["slow", "fast", "typ"]
 PIN_GROUPS = [
     # ports, edge, corner the group must lie next to, layer
     (r"lane_in_.*|lane_out_.*|lane_id.*|clk|rst_n|scan_.*|test_mode", "south", "east", "Metal4"),
-    (r"chain_in_.*|chain_out_.*", "east", "north", "Metal3"),
+    (r"chain_in_.*|chain_out_.*", "north", "east", "Metal4"),
 ]
 CORNER_SHARE = 0.4
 SCAN_PORTS = ["scan_en", "test_mode"] + [f"scan_{kind}[{bit}]" for kind in ("in", "out") for bit in range(4)]
@@ -251,7 +251,7 @@ def check_pins(design, settings):
             fail(f"pin {name} is not placed on one layer")
             continue
         x, y = pin["places"][0]
-        side = {"south": y - die[1] < 1.0, "east": die[2] - x < 1.0}[edge]
+        side = {"south": y - die[1] < 1.0, "north": die[3] - y < 1.0}[edge]
         near = {"east": die[2] - x <= CORNER_SHARE * width, "north": die[3] - y <= CORNER_SHARE * height}[corner]
         if not side:
             fail(f"pin {name} at ({x:.1f}, {y:.1f}) is not on the {edge} edge")

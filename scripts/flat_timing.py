@@ -18,6 +18,7 @@ CLASSES = ["partition_to_partition", "partition_to_top", "top_to_partition",
            "partition_to_itself", "top_through_partition"]
 CHECKS = ["setup", "hold", "recovery", "removal"]
 PORT_GROUPS = ["lane_in", "lane_out", "chain_in", "chain_out", "scan_in", "scan_out", "reset"]
+HOP_GROUPS = ["lane_in", "lane_out", "chain_in", "chain_out", "scan_in", "scan_out"]
 INTERFACES = ["south", "north", "west", "phase"]
 DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                     "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -26,6 +27,8 @@ DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 TAP_SPREAD_NS = 0.150
 INSERTION_NS = 5.1
 SKEW_NS = 0.7
+# Port register spread that the hop hold budget assumes (plan, Hold between partitions)
+HOP_REGISTER_NS = 0.10
 
 
 def role(corner):
@@ -41,7 +44,7 @@ def judged(check, corner):
 
 def parse(text, partitions):
     report = {"checks": {}, "classes": {}, "paths": [], "taps": {}, "port_groups": {}, "port_registers": {},
-              "errors": [], "unparsed": []}
+              "hop_registers": {}, "errors": [], "unparsed": []}
     for line in text.splitlines():
         words = line.split()
         if not words:
@@ -105,6 +108,10 @@ def parse(text, partitions):
                     "late_ns": [float(value) for value in words[8:11]],
                     "early_ns": [float(value) for value in words[12:15]],
                     "first": words[16], "last": words[18]}
+            elif key == "HOPREG":
+                report["hop_registers"].setdefault(words[2], {})[words[3]] = {
+                    "registers": int(words[5]), "without_clock": int(words[7]), "mean_ns": float(words[9]),
+                    "offset_ns": [float(words[11]), float(words[12])], "at": words[14]}
             elif key == "END":
                 report["ended"] = True
             else:
@@ -120,6 +127,8 @@ def parse(text, partitions):
         missing += ["%s %s %s" % (check, name, group) for name in partitions for group in PORT_GROUPS
                     if check not in report["port_groups"].get(name, {}).get(group, {})]
     missing += ["port registers " + name for name in INTERFACES if name not in report["port_registers"]]
+    missing += ["hop registers %s %s" % (name, group) for name in partitions for group in HOP_GROUPS
+                if group not in report["hop_registers"].get(name, {})]
     missing += ["tap " + name for name in partitions if name not in report["taps"]]
     for section in ("session", "annotation", "sinks", "insertion", "skew", "ended"):
         if section not in report:
@@ -193,6 +202,10 @@ def judge(reports, partitions, orientations):
         for name, entry in sorted(report["port_registers"].items()):
             if entry["without_clock"]:
                 problems.append("%d %s port registers without a clock" % (entry["without_clock"], name))
+        for name, groups in sorted(report["hop_registers"].items()):
+            for group, entry in sorted(groups.items()):
+                if entry["without_clock"]:
+                    problems.append("%d %s %s registers without a clock" % (entry["without_clock"], name, group))
         annotation = report.get("annotation", {})
         if annotation.get("unannotated") or annotation.get("partial"):
             problems.append("%d loaded nets without parasitics, %d partly annotated"
@@ -262,6 +275,18 @@ def judge(reports, partitions, orientations):
                     where = "%s -> %s" % (entry["from"], entry["to"]) if entry["wns_ns"] is not None else "no path"
                     figure("%s %s %s %s %s WNS" % (session, name, orientations.get(name, "?"), group, check),
                            "none" if entry["wns_ns"] is None else entry["wns_ns"], "", True, False, where)
+
+        for name in partitions:
+            for group in HOP_GROUPS:
+                entry = report["hop_registers"].get(name, {}).get(group)
+                if not entry:
+                    continue
+                offset = max(abs(value) for value in entry["offset_ns"])
+                figure("%s hop registers %s %s" % (session, name, group), round(offset, 4),
+                       "<= %.2f" % HOP_REGISTER_NS, offset <= HOP_REGISTER_NS, role(corner) in ("slow", "fast"),
+                       "%d registers, %+.3f .. %+.3f ns from the mean %.3f, %s" % (
+                           entry["registers"], entry["offset_ns"][0], entry["offset_ns"][1], entry["mean_ns"],
+                           entry["at"]))
 
         for name in INTERFACES:
             entry = report["port_registers"].get(name)
@@ -348,6 +373,19 @@ def write_report(report, orientations, partitions, report_file):
         entry = report["port_registers"].get(name)
         if entry:
             lines.append("%s: earliest late arrival at %s, latest at %s" % (name, entry["first"], entry["last"]))
+
+    lines += ["", "Partition registers at the hop pins, clock arrival from the partition's mean (ns, limit %.2f)"
+              % HOP_REGISTER_NS, "", "%-10s %-10s %9s %9s %9s %9s  %s" % (
+                  "partition", "group", "registers", "mean", "lowest", "highest", "farthest")]
+    for name in partitions:
+        for group in HOP_GROUPS:
+            entry = report["hop_registers"].get(name, {}).get(group)
+            if not entry:
+                lines.append("%-10s %-10s %9s" % (name, group, "-"))
+                continue
+            lines.append("%-10s %-10s %9d %9.4f %+9.4f %+9.4f  %s" % (
+                name, group, entry["registers"], entry["mean_ns"], entry["offset_ns"][0], entry["offset_ns"][1],
+                entry["at"]))
 
     order = ["top_to_top"] + CLASSES
     lines += ["", "Worst slack by path group (ns)", "",

@@ -331,6 +331,68 @@ foreach name $partitions {
   puts "FLAT TAP $name late [format %.4f $late] early [format %.4f $early] loads [llength $loads] at $pin"
 }
 
+# Port registers of the partitions
+# The hop hold budget assumes that every partition register at a lane, chain or scan pin has its clock within
+# 0.10 ns of the partition's mean register arrival. A group's registers are the first ones inside the partition
+# that its input pins reach, or that reach its output pins.
+foreach name $partitions {
+  set arrival_sum($name) 0.0
+  set arrival_count($name) 0
+}
+foreach arrival $arrivals {
+  set name [owner [lindex $arrival 2] $partitions]
+  if {![info exists arrival_count($name)]} continue
+  set arrival_sum($name) [expr {$arrival_sum($name) + [lindex $arrival 0]}]
+  incr arrival_count($name)
+}
+set hop_groups {
+  lane_in input lane_in_*
+  lane_out output lane_out_*
+  chain_in input chain_in_*
+  chain_out output chain_out_*
+  scan_in input scan_in*
+  scan_out output scan_out*
+}
+foreach name $partitions {
+  if {!$arrival_count($name)} { fail "no register clock arrival inside $name" }
+  set mean [expr {$arrival_sum($name) / $arrival_count($name)}]
+  foreach {group direction pattern} $hop_groups {
+    set pins [get_pins -quiet -filter "direction == $direction" $name/$pattern]
+    if {![llength $pins]} { fail "no $direction pin of $name matches $pattern" }
+    if {$direction eq "input"} {
+      set reached [get_fanout -from $pins -flat -endpoints_only]
+    } else {
+      set reached [get_fanin -to $pins -flat -startpoints_only]
+    }
+    set registers {}
+    foreach pin $reached {
+      if {[get_property $pin is_port]} continue
+      set instance [get_cells -of_objects $pin]
+      if {[owner [get_full_name $instance] $partitions] eq $name} { dict set registers [get_full_name $instance] $instance }
+    }
+    if {![dict size $registers]} { fail "no register at the $group pins of $name" }
+    set offsets {}
+    set missing 0
+    dict for {register instance} $registers {
+      set clock_pin ""
+      foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        if {[sta::is_clock $pin]} { set clock_pin $pin }
+      }
+      if {$clock_pin eq ""} { incr missing; continue }
+      set late [get_property $clock_pin arrival_max_rise]
+      if {$late eq "" || abs($late) > 1e6} { incr missing; continue }
+      lappend offsets [list [expr {$late - $mean}] [get_full_name $clock_pin]]
+    }
+    if {![llength $offsets]} { fail "no clock reaches a register at the $group pins of $name" }
+    set sorted [lsort -real -index 0 $offsets]
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    set far [expr {abs([lindex $low 0]) > abs([lindex $high 0]) ? [lindex $low 1] : [lindex $high 1]}]
+    puts [format "FLAT HOPREG %s %s registers %d without_clock %d mean %.4f offset %.4f %.4f at %s" \
+      $name $group [dict size $registers] $missing $mean [lindex $low 0] [lindex $high 0] $far]
+  }
+}
+
 # Port registers of the top
 # These are the top's registers whose data input an input port reaches through logic, or whose output reaches
 # an output port, grouped by interface as in the top's constraints. The clock gate that aclk_phase enables

@@ -10,6 +10,9 @@ HANDOFF_SCRIPT := $(ROOT)/scripts/write_views.tcl
 # Corner in the flow, corner at sign-off and the SDC's SIGNOFF_ROLE
 HANDOFF_CORNERS := slow:slow_1p08V_125C:slow typ:typ_1p20V_25C:typical fast:fast_1p32V_m40C:fast
 HANDOFF_MODES := func shift
+# The SDCs are written at each hold corner, since the partition's hop hold budget is 0.70 ns at slow and 0.60 ns
+# at fast
+HANDOFF_SDC_CORNERS := $(filter slow:% fast:%,$(HANDOFF_CORNERS))
 
 # Each level's final database, GDS and ORFS command, and the top's partition views
 HANDOFF_LANE_ODB = $(LANE_ROUTE_RESULTS)/6_final.odb
@@ -48,17 +51,20 @@ define handoff_level
 	done
 
 	for mode in $(HANDOFF_MODES); do \
-	  SIGNOFF_ROLE=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_MODE=$$mode \
-	  $(2) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$$mode \
-	    VIEWS_DESIGN=$(1) VIEWS_KIND=sdc VIEWS_ODB=$(3) VIEWS_CORNER=slow VIEWS_MODE=$$mode \
-	    VIEWS_SPEF=$(call HANDOFF_SPEF,$(1),slow_1p08V_125C) VIEWS_SDC=$(ROOT)/constraints/$(1)_$$mode.sdc \
-	    VIEWS_DIR=$(HANDOFF)/$(1) || exit 1; \
+	  for view in $(HANDOFF_SDC_CORNERS); do \
+	    corner=$${view%%:*}; role=$${view##*:}; extracted=$${view#*:}; extracted=$${extracted%:*}; \
+	    SIGNOFF_ROLE=$$role SIGNOFF_CORNER=$$extracted SIGNOFF_MODE=$$mode \
+	    $(2) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+	      VIEWS_DESIGN=$(1) VIEWS_KIND=sdc VIEWS_ODB=$(3) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	      VIEWS_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$extracted.spef VIEWS_SDC=$(ROOT)/constraints/$(1)_$$mode.sdc \
+	      VIEWS_DIR=$(HANDOFF)/$(1) || exit 1; \
+	  done; \
 	done
 endef
 
 # Every view that a level hands off
 HANDOFF_FILES = $(addprefix $(1)/$(1),.gds .lef .v .pg.v $(foreach view,$(HANDOFF_CORNERS),_$(firstword $(subst :, ,$(view))).lib \
-  _$(firstword $(subst :, ,$(view))).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  _$(firstword $(subst :, ,$(view))).spef) $(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_SDC_CORNERS),_$(mode)_$(firstword $(subst :, ,$(view))).sdc)))
 
 .PHONY: handoff-views handoff-lane handoff-top handoff-manifest
 handoff-views: handoff-lane handoff-top
@@ -84,7 +90,7 @@ handoff_made_from = $(strip \
   $(if $(filter %.v,$(1)),write_verilog on $(call handoff_source,$(2)), \
   $(if $(filter %.lib,$(1)),write_timing_model on $(call handoff_source,$(2)) with $(call handoff_source,$(call handoff_spef_of,$(1),$(4))) and constraints/$(4)_func.sdc less set_driving_cell$(if $(filter wfe,$(4)), and $(call handoff_source,$(WFE_LANE_VIEWS))/wfe_lane_$(call handoff_corner_of,$(1)).lib loaded), \
   $(if $(filter %.spef,$(1)),copy of $(call handoff_source,$(call handoff_spef_of,$(1),$(4))), \
-  $(if $(filter %.sdc,$(1)),write_sdc of constraints/$(notdir $(1)) read on $(call handoff_source,$(2)) with the slow extraction,))))))))
+  $(if $(filter %.sdc,$(1)),write_sdc of constraints/$(4)_$(word 2,$(subst _, ,$(patsubst $(4)_%,x_%,$(basename $(notdir $(1)))))).sdc read on $(call handoff_source,$(2)) with the $(call handoff_corner_of,$(1)) extraction,))))))))
 handoff_corner_of = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
 handoff_spef_of = $(call HANDOFF_SPEF,$(2),$(word 2,$(subst :, ,$(filter $(call handoff_corner_of,$(1)):%,$(HANDOFF_CORNERS)))))
 

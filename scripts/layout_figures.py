@@ -29,6 +29,9 @@ PIN_ACCESS_ALLOWANCE_UM = 10.0
 # The pin buffer is placed 6 um outside the partition edge, but legalization can move it along the edge, so the
 # stub from it to the partition pin may run 60 um below Metal5 in all.
 STUB_ALLOWANCE_UM = 60.0
+# The top routes signals on Metal2 to Metal5. The detailed router's range reaches TopMetal1 for the tree's
+# guides, so every wire of a net that is not a clock net is read there.
+SIGNAL_FORBIDDEN_LAYER = "TopMetal1"
 
 # repair_timing names every buffer of its hold pass hold<N>, whatever cell it picks
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
@@ -237,6 +240,15 @@ def measure(odb_path, out_path):
     figures["routing_layers"] = [layer.getName() for layer in layers]
     figures["clock_tree"] = trace_clock_tree(block, dbu)
 
+    # Signal wires on the clock tree's top layer, which only the tree may use
+    figures["signal_wires_above"] = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        wire, lengths, vias = wire_by_layer(net, dbu)
+        if lengths.get(SIGNAL_FORBIDDEN_LAYER):
+            figures["signal_wires_above"][net.getName()] = lengths[SIGNAL_FORBIDDEN_LAYER]
+
     with open(out_path, "w") as out:
         json.dump(figures, out, indent=1)
 
@@ -400,6 +412,18 @@ def main():
             results.append({"figure": "wfe H-tree layers", "value": len(failed), "limit": "0 nets",
                             "status": status, "detail": detail})
             print(f"{'wfe H-tree layers':32s} {len(failed):8d}    limit {'0 nets':18s} {status:8s} {detail}")
+
+            above = level.get("signal_wires_above")
+            if above is None:
+                error("no signal wire count on " + SIGNAL_FORBIDDEN_LAYER)
+            else:
+                worst = sorted(above.items(), key=lambda item: -item[1])[:3]
+                detail = ", ".join(f"{name} {length:.1f} um" for name, length in worst) or "none"
+                status = "PASS" if not above else "FAIL"
+                results.append({"figure": f"wfe signal nets on {SIGNAL_FORBIDDEN_LAYER}", "value": len(above),
+                                "limit": "0 nets", "status": status, "detail": detail})
+                print(f"{'wfe signal nets on ' + SIGNAL_FORBIDDEN_LAYER:32s} {len(above):8d}    limit "
+                      f"{'0 nets':18s} {status:8s} {detail}")
 
     # Both levels, with each partition copy counted
     if "wfe_lane" in levels and "wfe" in levels:

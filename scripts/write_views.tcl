@@ -109,5 +109,5 @@ if {[llength $unannotated]} {
 if {$kind eq "liberty"} {
   write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 } else {
-  write_sdc -no_timestamp $out/${design}_$::env(VIEWS_MODE).sdc
+  write_sdc -no_timestamp $out/${design}_$::env(VIEWS_MODE)_$corner.sdc
 }

@@ -6,6 +6,13 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
+# The balance runs twice: after the tree on placement estimates, and again at global routing on the routed
+# tree's parasitics (global_route.tcl), where the tree's Metal5 and TopMetal1 nets came out faster than estimated.
+if {![info exists ::wfe_balance_source]} {
+  set ::wfe_balance_source -placement
+  set ::wfe_balance_prefix clock_delay
+}
+
 set latency_file [file join $::env(WFE_LANE_VIEWS) wfe_lane_slow.latency]
 if {![file exists $latency_file]} {
   utl::error FLW 960 "tap balance: no partition latency in $latency_file"
@@ -55,6 +62,7 @@ proc clock_branch {net} {
 # Mean arrival at the slow corner of the top's register clock pins on each branch
 proc branch_means {} {
   sta::worst_slack_cmd max
+  set ::branch_range {}
   set sums {}
   set counts {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -70,6 +78,11 @@ proc branch_means {} {
     set branch [clock_branch $net]
     dict incr counts $branch
     dict set sums $branch [expr {([dict exists $sums $branch] ? [dict get $sums $branch] : 0.0) + $arrival}]
+    if {![dict exists $::branch_range $branch]} {
+      dict set ::branch_range $branch [list $arrival $arrival]
+    }
+    lassign [dict get $::branch_range $branch] low high
+    dict set ::branch_range $branch [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
   }
   set means {}
   dict for {branch count} $counts {
@@ -127,14 +140,15 @@ proc delay_ahead {inst_name pin_name index} {
   if {$held} {
     unset_dont_touch [get_nets [$net getName]]
   }
-  set buffer_name clock_delay_${index}_[regsub -all {[^A-Za-z0-9]} $inst_name _]
+  set buffer_name ${::wfe_balance_prefix}_${index}_[regsub -all {[^A-Za-z0-9]} $inst_name _]
   insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins [get_pins $inst_name/$pin_name] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name $buffer_name -net_name ${buffer_name}_net
   if {$held} {
     set_dont_touch [get_nets [$net getName]]
   }
-  estimate_parasitics -placement
+  [$iterm getNet] setSigType CLOCK
+  estimate_parasitics $::wfe_balance_source
 }
 
 set target [partition_target $lane_latency]
@@ -182,16 +196,39 @@ foreach side {west east south north} {
     utl::info FLW 965 [format "tap balance: %s, %d delay buffers" $branch $added]
   }
 }
+# AXI branch
+# Its delay goes behind the gate, ahead of the aclk tree. aclk is generated at the gate's output, and with the
+# delay ahead of the gate, the flow's two-corner timing took the slow corner's source latency at the fast
+# corner too, found hold misses of 1.5 ns on every path into aclk and crashed repairing them. Sign-off times
+# one corner at a time and did not see them.
+set gate_output [[$block findInst u_aclk_gate/u_cell] findITerm GCLK]
 set added 0
 while {[dict exists [branch_means] "axi gate"] && [dict get [branch_means] "axi gate"] < $target - 0.04 && $added < 40} {
-  delay_ahead clock_axi_root A $added
+  set net [$gate_output getNet]
+  set loads {}
+  set load_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$gate_output getAvgXY] found x y
+  set buffer_name ${::wfe_balance_prefix}_${added}_aclk
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins $load_pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  estimate_parasitics $::wfe_balance_source
   incr added
 }
 utl::info FLW 965 [format "tap balance: axi gate, %d delay buffers" $added]
 
 # SRAM clock pins
-# The tree builder drives the macros from their own early branch. Each SRAM is delayed to within 0.3 ns of the
-# target, no closer, since its read path to the registers, the block's longest, gains what its clock leads.
+# The tree builder drives the macros from their own early branch. Each SRAM is delayed to within sram_lead of the
+# target, no closer, since its read path to the registers, the block's longest, gains what its clock leads. At
+# 0.3 ns the routed SRAM clocks led the slot-entry registers by 1.48 ns, over the skew limit, so the lead is half.
+set sram_lead 0.15
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
     continue
@@ -199,7 +236,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set added 0
   sta::worst_slack_cmd max
-  while {[rise_arrival [get_pins $name/A_CLK]] < $target - 0.3 && $added < 10} {
+  while {[rise_arrival [get_pins $name/A_CLK]] < $target - $sram_lead && $added < 20} {
     delay_ahead $name A_CLK $added
     sta::worst_slack_cmd max
     incr added
@@ -217,3 +254,8 @@ foreach net [$block getNets] {
 global_connect
 utl::info FLW 966 [format "tap balance: partition registers at %.3f ns (slow), top branches %s" $target \
   [format_means [branch_means]]]
+set ranges {}
+dict for {branch range} $::branch_range {
+  lappend ranges [format "%s %.3f to %.3f" $branch {*}$range]
+}
+utl::info FLW 999 "tap balance: earliest and latest register of each branch, [join $ranges {, }]"

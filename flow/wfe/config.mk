@@ -133,4 +133,4 @@ $(WFE_STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(WFE_FLOW_DIR)/reset_t
 $(WFE_STAGES)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(WFE_FLOW_DIR)/join_regions.tcl
 $(WFE_STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(WFE_FLOW_DIR)/clock_split.tcl $(WFE_FLOW_DIR)/clock_balance.tcl \
   $(WFE_FLOW_DIR)/join_regions.tcl
-$(WFE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(WFE_FLOW_DIR)/partition_antennas.tcl
+$(WFE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(WFE_FLOW_DIR)/partition_antennas.tcl $(WFE_FLOW_DIR)/clock_balance.tcl

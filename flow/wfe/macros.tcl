@@ -21,15 +21,16 @@ place_fixed $lane3 $plan::right_x $plan::upper_y R180
 # Waveform SRAMs
 # Two columns a band, turned so that the pin edges face each other across the band's logic.
 set upper_column_y [expr {$plan::column_y + $plan::sram_length + 2 * $plan::halo}]
+set upper_east_y [expr {$plan::east_column_y + $plan::sram_length + 2 * $plan::halo}]
 lassign $plan::waves wave0 wave1 wave2 wave3 wave4 wave5 wave6 wave7
 place_fixed $wave0 $plan::west_outer_x $plan::column_y R90
 place_fixed $wave1 $plan::west_outer_x $upper_column_y R90
 place_fixed $wave2 $plan::west_inner_x $plan::column_y R270
 place_fixed $wave3 $plan::west_inner_x $upper_column_y R270
-place_fixed $wave4 $plan::east_outer_x $plan::column_y R270
-place_fixed $wave5 $plan::east_outer_x $upper_column_y R270
-place_fixed $wave6 $plan::east_inner_x $plan::column_y R90
-place_fixed $wave7 $plan::east_inner_x $upper_column_y R90
+place_fixed $wave4 $plan::east_outer_x $plan::east_column_y R270
+place_fixed $wave5 $plan::east_outer_x $upper_east_y R270
+place_fixed $wave6 $plan::east_inner_x $plan::east_column_y R90
+place_fixed $wave7 $plan::east_inner_x $upper_east_y R90
 
 # Stream SRAMs
 # Input row along the core's south edge with pins up, writeback row above it with pins down.

@@ -19,7 +19,7 @@ set north_low [expr {$plan::quad_center_x - 150}]
 set north_high [expr {$plan::quad_center_x + 150}]
 set_io_pin_constraint -pin_names [get_ports src_*] -region [edge_span top $north_low $north_high]
 
-# Host, on the west edge below the waveform columns
-set host_low [expr {$plan::core_y + 60}]
-set host_high [expr {$plan::column_y - $plan::halo}]
+# Host, on the west edge beside the control block
+set host_low [expr {$plan::control_y + 60}]
+set host_high [expr {$plan::core_top - 60}]
 set_io_pin_constraint -pin_names [get_ports {s_axi_* irq_*}] -region [edge_span left $host_low $host_high]

@@ -117,9 +117,8 @@ namespace eval plan {
   variable corridor 200.0
 
   # Gaps sized from the synthesized logic
-  # Each is made large enough for its units at half density, after 20% growth in repair and clock tree: the
-  # stream logic between the stream rows, and the host, slot and table logic in a strip between the west band's
-  # inner column and the quad.
+  # Each is made large enough for its units after 20% growth in repair and clock tree: the stream logic between
+  # the stream rows at half density, and the control block at control_density.
   variable band_density 0.5
   variable growth 1.2
   variable row_width [expr {2 * $sram_length + $corridor}]
@@ -130,16 +129,23 @@ namespace eval plan {
   variable quad_width [expr {2 * $lane_width + $channel_x}]
   variable quad_height [expr {2 * $lane_height + $channel_y}]
   variable core_height [snap [expr {$south_band + $quad_height + $north_band + $row_height}] $row_height]
-  variable control_area [measured control_area {unit_area {u_axi/ u_regs/ u_slots/ u_lutgen/ u_wave/}}]
-  variable control_width [expr {max($band_gap, $control_area * $growth / $band_density / $core_height)}]
-  variable control_width [expr {ceil($control_width / $site_width) * $site_width}]
 
-  # Table builder
-  # u_lutgen and the shared part of u_wave take the north end of the host strip, so that both bands' builder
-  # words reach u_lutgen from the north: the west band's from the top of its register column, and the east
-  # band's along the north band over the quad. Neither bus then needs the channels between the partitions.
-  variable builder_area [measured builder_area {unit_area {u_lutgen/ u_wave/}}]
-  variable builder_height [expr {ceil($builder_area * $growth / $band_density / $control_width / $row_height) * $row_height}]
+  # Control block
+  # The host interface, the registers, the slot table with the table builder that reads it, and the shared part
+  # of the waveform access sit in one block at the north-west corner, above the west band's SRAM columns, which
+  # stand on the pin strip. The block spans the band and a strip beside the quad, as wide as its area needs.
+  # Its south-east corner meets the west end of the horizontal channel, where the frame-end chain's two ends
+  # arrive, and the host pins lie along its west edge.
+  variable pin_strip 30.0
+  variable control_density 0.6
+  variable wave_bands {u_wave/west_ u_wave/east_ u_wave/g_output u_wave/u_wave}
+  variable control_area [measured control_area {expr {[unit_area {u_axi/ u_regs/ u_slots/ u_lutgen/ u_wave/}] - \
+    [unit_area $wave_bands]}}]
+  variable column_height [expr {2 * $sram_length + 2 * $halo}]
+  variable control_height [expr {$core_height - $pin_strip - $column_height - $halo}]
+  variable control_span [expr {$control_area * $growth / $control_density / $control_height + $halo}]
+  variable control_width [expr {max($band_gap, $control_span - 2 * $sram_depth - $wave_gap)}]
+  variable control_width [expr {ceil($control_width / $site_width) * $site_width}]
 
   # Core and die
   variable west_band [expr {2 * $sram_depth + $wave_gap + $control_width}]
@@ -162,14 +168,19 @@ namespace eval plan {
   variable quad_center_x [expr {($quad_x + $quad_right) / 2}]
   variable quad_center_y [expr {($quad_y + $quad_top) / 2}]
 
-  # Waveform columns, centred on the quad
-  variable column_height [expr {2 * $sram_length + 2 * $halo}]
-  variable column_y [snap [expr {$quad_center_y - $column_height / 2}] $track_y]
+  # Waveform columns
+  # The west columns stand on the pin strip under the control block. The east columns end level with the top
+  # of the quad, so that the north band runs on over the east band and the builder and host words reach the
+  # band's registers straight down from it.
+  variable column_y [snap [expr {$core_y + $pin_strip}] $track_y]
   variable column_top [expr {$column_y + $column_height}]
+  variable east_column_top [snap $quad_top $track_y]
+  variable east_column_y [expr {$east_column_top - $column_height}]
   variable west_outer_x $core_x
   variable west_inner_x [snap [expr {$core_x + $sram_depth + $wave_gap}] $site_width]
   variable east_outer_x [snap [expr {$core_right - $sram_depth}] $site_width]
   variable east_inner_x [snap [expr {$east_outer_x - $wave_gap - $sram_depth}] $site_width]
+  variable control_y [snap [expr {$column_top + $halo}] $track_y]
 
   # Stream rows, centred under the quad
   variable row_x [snap [expr {$quad_center_x - $row_width / 2}] $site_width]

@@ -75,7 +75,6 @@ proc make_region {name box patterns {except {}}} {
 # but it does not see the macros inside an outline, and it takes the area of every placement blockage off each
 # region. So each region is a rectangle that holds no macro, the channels get no blockage, and the cells in no
 # region (port buffers, the reset synchronizer, the clock gate) stay in the strips along the edges.
-set pin_strip 30.0
 
 # Adds to a region's group every unplaced gate of a unit that drives only cells of the group, repeated until no
 # more join, so that the logic between a band's registers stays in the band
@@ -125,13 +124,15 @@ foreach mode {0 1 2 3} {
 }
 make_region west_waves [list [expr {$plan::west_outer_x + $plan::sram_depth + $plan::halo}] $plan::column_y \
   [expr {$plan::west_inner_x - $plan::halo}] $plan::column_top] $west_waves
-make_region east_waves [list [expr {$plan::east_inner_x + $plan::sram_depth + $plan::halo}] $plan::column_y \
-  [expr {$plan::east_outer_x - $plan::halo}] $plan::column_top] $east_waves
+make_region east_waves [list [expr {$plan::east_inner_x + $plan::sram_depth + $plan::halo}] $plan::east_column_y \
+  [expr {$plan::east_outer_x - $plan::halo}] $plan::east_column_top] $east_waves
 add_fanin_logic west_waves u_wave/
 add_fanin_logic east_waves u_wave/
 
-# Upper lanes' feed and collect registers (lanes 2 and 3 are the upper halves of each bus), the alignment and
-# the north output registers, in the north band
+# Upper lanes' collect registers (lanes 2 and 3 are the upper halves of each bus), the alignment and the north
+# output registers, in the north band. The upper lanes' feed registers stay with the stream logic: their
+# enables are muxes in that logic, fed back from the registers' outputs, so in the north band each bit crossed
+# the quad twice (122 nets between the bands), and from the south each crosses once, to the partition pin.
 set north {u_lane2_rst/* u_lane3_rst/* u_seq/align_code* u_seq/align_valid*}
 set lower {u_lane0_rst/* u_lane1_rst/*}
 foreach {register width} {lane_in_valid 1 lane_in_op 3 lane_in_data 16 collect_valid 1 collect_write 1
@@ -139,7 +140,7 @@ foreach {register width} {lane_in_valid 1 lane_in_op 3 lane_in_data 16 collect_v
   for {set bit 0} {$bit < 4 * $width} {incr bit} {
     if {$bit < 2 * $width} {
       lappend lower "u_seq/$register\\\[$bit\\\]*"
-    } else {
+    } elseif {![string match lane_in_* $register]} {
       lappend north "u_seq/$register\\\[$bit\\\]*"
     }
   }
@@ -155,12 +156,7 @@ make_region stream [list $plan::row_x [expr {$plan::inbuf_y + $plan::sram_depth 
   [expr {$plan::row_east_x + $plan::sram_length}] [expr {$plan::wbbuf_y - $plan::halo}]] \
   {u_inbuf/* u_wbbuf/* u_seq/*}
 
-# Table builder and the shared waveform access, at the north end of the strip beside the quad
-set strip_x [expr {$plan::west_inner_x + $plan::sram_depth + $plan::halo}]
-set builder_y [expr {$plan::core_top - $plan::builder_height}]
-make_region builder [list $strip_x $builder_y [expr {$plan::quad_x - $plan::halo}] $plan::core_top] \
-  {u_lutgen/* u_wave/*}
-
-# Host interface, registers and slot table, in the rest of the strip
-make_region control [list $strip_x [expr {$plan::core_y + $pin_strip}] [expr {$plan::quad_x - $plan::halo}] $builder_y] \
-  {u_axi/* u_regs/* u_slots/*}
+# Control block: host interface, registers, slot table, table builder and the shared waveform access, above
+# the west band's columns
+make_region control [list $plan::core_x $plan::control_y [expr {$plan::quad_x - $plan::halo}] $plan::core_top] \
+  {u_axi/* u_regs/* u_slots/* u_lutgen/* u_wave/*}

@@ -1,7 +1,8 @@
 # Pin plan
 # South edge, next to the east corner: lane, clock, reset and scan pins on Metal4 (vertical).
-# East edge, next to the north corner: chain pins on Metal3 (horizontal), each input bit beside its output bit, so
-# that a mirrored neighbour's chain pins face them straight across the channel.
+# North edge, next to the east corner: chain pins on Metal4, each input bit beside its output bit. In the top's
+# four placements all four groups then face the horizontal channel beside the centre of the quad: the hops run
+# along and across that channel, and the chain's two ends leave it westwards, without using the vertical channel.
 # Placed here with fixed coordinates, so that the top sees the same pins in all four orientations. Every
 # offset from the die's edges is a whole number of tracks (0.48 um across, 0.42 um up), and so is the die, so a
 # mirrored copy's pins land on the top's tracks too.
@@ -13,8 +14,7 @@ set die_right [expr {double([$die xMax]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
 set corner_gap 20.16
-set south_pitch 2.40
-set east_pitch 2.52
+set pitch 2.40
 
 proc port_bits {pattern} {
   set names {}
@@ -35,18 +35,18 @@ set south [concat \
 set x [expr {$die_right - $corner_gap}]
 foreach name $south {
   place_pin -pin_name $name -layer Metal4 -location [list $x 0] -pin_size {0.30 1.00} -force_to_die_boundary
-  set x [expr {$x - $south_pitch}]
+  set x [expr {$x - $pitch}]
 }
 
-# East group, listed from the north corner southwards
-set east [list chain_in_valid chain_out_valid]
+# North group, listed from the east corner westwards
+set north [list chain_in_valid chain_out_valid]
 for {set bit 0} {$bit < 32} {incr bit} {
-  lappend east "chain_in_data\[$bit\]" "chain_out_data\[$bit\]"
+  lappend north "chain_in_data\[$bit\]" "chain_out_data\[$bit\]"
 }
-set y [expr {$die_top - $corner_gap}]
-foreach name $east {
-  place_pin -pin_name $name -layer Metal3 -location [list $die_right $y] -pin_size {1.00 0.30} -force_to_die_boundary
-  set y [expr {$y - $east_pitch}]
+set x [expr {$die_right - $corner_gap}]
+foreach name $north {
+  place_pin -pin_name $name -layer Metal4 -location [list $x $die_top] -pin_size {0.30 1.00} -force_to_die_boundary
+  set x [expr {$x - $pitch}]
 }
 
 # Every signal port must have been placed by the two groups above

@@ -103,8 +103,14 @@ lane-final: lane-route
 # the top can route over it.
 LANE_ROUTE_VIEWS = $(LANE_WORK)/abstract/$(LANE_ROUTE_VARIANT)
 
+# The views are written again only when the routed partition or their scripts change, since the top's
+# stages depend on them and would all run again.
 .PHONY: lane-views
 lane-views: lane-final
+	$(MAKE) --no-print-directory $(LANE_ROUTE_VIEWS)/views.done
+
+$(LANE_ROUTE_VIEWS)/views.done: $(LANE_ROUTE_RESULTS)/6_final.odb $(LANE_ROUTE_RESULTS)/6_final.gds \
+  $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/open_metal5.py $(ROOT)/constraints/wfe_lane_func.sdc
 	mkdir -p $(LANE_ROUTE_VIEWS)
 	grep -v '^set_driving_cell' $(ROOT)/constraints/wfe_lane_func.sdc > $(LANE_ROUTE_VIEWS)/wfe_lane_views.sdc
 	for view in slow:slow fast:fast typ:typical; do \
@@ -116,3 +122,4 @@ lane-views: lane-final
 	done
 	cp $(LANE_ROUTE_RESULTS)/6_final.gds $(LANE_ROUTE_VIEWS)/6_final.gds
 	$(PYTHON_EXE) $(LANE_FLOW)/open_metal5.py $(LANE_ROUTE_VIEWS)/wfe_lane.lef $(LANE_ROUTE_VIEWS)/6_final.gds
+	touch $@
