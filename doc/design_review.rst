@@ -164,10 +164,10 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
      - Each partition's port registers are placed within 100 ps of its
        mean register arrival, and the hop budget adds 2 x 0.10 ns, 0.70 ns
        at slow and 0.60 ns at fast.
-     - sign-off of wfe_lane: port registers lie within 0.16 ns of the
-       mean, more than the 0.10 ns that the budget assumes; flat timing
-       still meets hold on every partition hop, by 0.16 ns or more at fast
-       (runs/release.rst)
+     - flat timing's hop-register figure: every partition register at a
+       hop pin within 0.053 ns of its partition's mean at every corner, and
+       hold met on every partition hop, by 0.13 ns or more at fast
+       (runs/top_floorplan2.rst)
    * - T1
      - A top register that launches into a partition (a lane feed, the
        chain start, a partition reset register or a lockup latch) has no
@@ -195,7 +195,8 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        and runs again on global-route parasitics. The slot-entry gates and
        their registers are now in the compact control block, which shortens
        the gated trees. Flat timing judges skew on every sink.
-     - flat timing skew at slow, typical and fast (next full run)
+     - flat timing skew at slow, typical and fast: 0.90, 0.67 and 0.53 ns
+       in runs/top_floorplan2.rst, so slow still fails
    * - T3
      - The plan took fast-corner latencies as 0.65 of slow (mean 2.8 ns),
        while the release run measured 0.45 (insertion 1.96 ns against
@@ -241,13 +242,13 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
      - The gate-root nets were in neither layer list, so the router would
        keep them on Metal5 and TopMetal1 with every gated tree's top.
      - low
-     - After the first global route, ``global_route.tcl`` routes again as
-       signal nets every clock net outside the tree's own nets that drives
-       only buffers and inverters (the router marks every net of a clock
-       network as a clock net, so marking them beforehand had no effect).
-       The plan says so.
-     - global routing of runs/top_floorplan2.rst (TopMetal1 overflow before
-       and after)
+     - Not fixed yet. The router marks every net of a clock network as a
+       clock net, so marking the gated trees' nets as signal nets had no
+       effect. Made anew as signal nets after the first route, they left
+       TopMetal1 (62 nets with TopMetal1 guides instead of 1,137) but
+       stretched the west tap's registers to 5.11 ns at slow, so the west
+       tap is to be split first. The plan says so.
+     - global routing trials of runs/top_floorplan2.rst
    * - T9
      - The detailed router's signal range reaches TopMetal1, while the top
        may route signals only up to Metal5.

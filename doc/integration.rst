@@ -222,9 +222,12 @@ counts on both unshared branches.
      - 0.70 ns
      - 0.60 ns
 
-The partition's port registers lie 0.16 ns from its mean register
-arrival, more than the 0.10 ns that the budget assumes (signoff/pending,
-``hop_budget``). Flat timing measures every hop with the real spread.
+Flat timing measures the partition's registers at its lane, chain and scan
+pins against the partition's mean register arrival, in every copy and at
+every corner. In runs/top_floorplan2.rst the farthest lies 0.053 ns from
+the mean, within the 0.10 ns that the budget assumes. The 0.16 ns that
+``signoff`` reports as the partition's port skew also counts the registers
+behind ``scan_en`` and ``rst_n``, which are not on hop paths.
 
 Clock budget
 ~~~~~~~~~~~~

@@ -475,11 +475,15 @@ behind nets that the router had put on Metal5 and TopMetal1, arrived
 The global router holds a clock net on Metal5 and TopMetal1 when it clocks
 no register pin directly. The trunk, the H-tree, which ends on a buffer
 beside each partition clock pin, and the feeds to the taps and gate roots
-keep that range. The tree builder's nets below the taps and gate roots are
-routed again as signal nets right after the first global route, so that
-they use the signal layers like the leaves (on TopMetal1 they overflowed it
-6,238 times in the release run). The router marks every net of a clock
-network as a clock net, so they cannot simply be marked beforehand. The detailed router takes its layer range from the signal
+keep that range. The tree builder's nets below the taps and gate roots
+should use the signal layers like the leaves, but for now they keep the
+clock range too: the router marks every net of a clock network as a clock
+net, and on TopMetal1 these nets overflow it (about 2,400 times at global
+routing, which detailed routing then clears). Routed as signal nets in a
+trial, they stretched the west tap's registers from 3.78 to 5.11 ns at
+slow, because that tap serves both the control block and the west band's
+registers 1.6 mm away. The west tap is to be split first
+(runs/top_floorplan2.rst). The detailed router takes its layer range from the signal
 range, so that range reaches TopMetal1 during detailed routing, while the
 signal guides stay on Metal2 to Metal5.
 
@@ -579,6 +583,15 @@ target with placement parasitics but which came out faster once routed on
 Metal5 and TopMetal1. The latest are slot-entry registers behind their
 clock gates (4.32 ns). Six tree nets still have 9 to 107 um of Metal4 past
 their pin access (runs/release.rst).
+
+The second floorplan's first route (runs/top_floorplan2.rst), with the
+balance run again at global routing and the SRAMs led by 0.15 ns, gives
+4.64 ns of insertion at slow and 2.11 ns at fast, and skew of 0.90 ns at
+slow, 0.67 ns at typical and 0.53 ns at fast. Slow still fails: the earliest
+sink is ``u_wave1``'s SRAM clock (3.74 ns) and the latest a host read data
+register (4.64 ns), both on the west tap, whose tree spans the control block
+and the west band. One tree net, the stub to ``u_lane2``'s clock pin, has
+4 um more below Metal5 than its allowance.
 
 Hold between partitions
 -----------------------
@@ -949,8 +962,8 @@ Clock tree layers
 The trunk, the H-tree to the buffers beside the partition clock pins, the
 feeds from the trunk and the H-tree to the top's taps and gate roots, and
 the balance's delay buffers on those feeds run on Metal5 and TopMetal1. The
-tree builder's nets below the taps and gate roots run on the signal layers,
-with the leaves. TopMetal1 carries the core's power
+tree builder's nets below the taps and gate roots are planned on the signal
+layers, with the leaves (see Clocks for where that stands). TopMetal1 carries the core's power
 stripes (3.2 um every 75.6 um), which leave about 20 of every 23 tracks,
 so the tree's few dozen nets use a small share of it.
 

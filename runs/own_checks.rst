@@ -64,6 +64,16 @@ in tests/cases/, except the two that need a built database, named below.
      - 132 problems (each of the 66 chain pins ``is not on the north
        edge`` and ``is on Metal3, not Metal4``), ``FLOORPLAN FAILED``,
        exit 1
+   * - ``scripts/layout_figures.py``, signal wires on TopMetal1
+     - the routed top of runs/top_floorplan2.rst (commit c7be912), whose
+       antenna repair routed 39 signal nets again with the detailed
+       router's range up to TopMetal1
+     - ``wfe signal nets on TopMetal1 39`` (``u_wave/_0386_`` 924.3 um),
+       ``LAYOUT FIGURES FAIL``, exit 1
+   * - ``scripts/flat_timing.py``, partition hop registers
+     - not yet run on a bad input
+     - open: the check has run only on the routed top of
+       runs/top_floorplan2.rst
 
 The scan shift simulation passed on the signed-off partition (four chains
 of 758 flops, 8 s), and the hold-buffer share, utilization and TopMetal2

@@ -150,6 +150,16 @@ overflow and DRC are not reached before routing, so those columns say so.
      - 3,471 signal layers, 6,238 TopMetal1
      - 15 Metal5 shorts at the partition edge; DRC decks 0
      - 841,428 (44,074 cells)
+   * - `top_floorplan2 <top_floorplan2.rst>`_
+     - wfe
+     - c7be912 (partition and top in an empty build, then the steps of make signoff one by one; wfe_lane SIGNOFF PASS)
+     - GDS, full sign-off run (fails)
+     - -0.700 (extracted)
+     - -4.026 (sign-off)
+     - -0.101 at fast, 9 endpoints
+     - 129 signal layers, 2,399 TopMetal1
+     - 0 router markers; 2,048 metal1_pin_Offgrid markers in u_lane3
+     - 816,213 (41,703 cells)
    * - `extra_decks <extra_decks.rst>`_
      - wfe
      - the GDS of top_route2 (4272532)

@@ -374,11 +374,12 @@ foreach name $partitions {
     set offsets {}
     set missing 0
     dict for {register instance} $registers {
+      # Cells without a clock pin (the tie cells on the chain's spare bits) are no registers
       set clock_pin ""
       foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
         if {[sta::is_clock $pin]} { set clock_pin $pin }
       }
-      if {$clock_pin eq ""} { incr missing; continue }
+      if {$clock_pin eq ""} continue
       set late [get_property $clock_pin arrival_max_rise]
       if {$late eq "" || abs($late) > 1e6} { incr missing; continue }
       lappend offsets [list [expr {$late - $mean}] [get_full_name $clock_pin]]

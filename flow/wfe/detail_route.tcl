@@ -17,3 +17,17 @@ utl::info FLW 980 "detailed route: dont_touch lifted from $released nets"
 # (DRT-0155), so the signal range reaches TopMetal1 here for the clock nets' guides. Signal guides stay on
 # Metal2 to Metal5 from global routing.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock Metal5-TopMetal1
+
+# Antenna repair routes the nets that its diodes touch again in global routing, with the signal range then in
+# force, and in the second floorplan's first route 39 signal nets came back with up to 924 um on TopMetal1
+# (runs/top_floorplan2.rst). The range is back at Metal5 for the repair and reaches TopMetal1 again for the
+# detailed routing after it.
+if {[info commands ::stock_repair_antennas] eq ""} {
+  rename ::repair_antennas ::stock_repair_antennas
+  proc ::repair_antennas {args} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
+    set result [::stock_repair_antennas {*}$args]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock Metal5-TopMetal1
+    return $result
+  }
+}

@@ -16,60 +16,65 @@ Runs are recorded in [runs/](runs/).
 ## Status
 
 The design is not signed off. `wfe_lane` is: `signoff run` gives SIGNOFF PASS on every check at every mode and
-corner, the die-area goal included. `wfe` is not: its sign-off fails on setup, routing, LVS, antennas, slew and
-capacitance, and clock-pin slew, and the project's flat timing and H-tree layer checks fail too. Every figure below
-comes from the release run of commit c78cf3b (runs/release.rst) unless the table names another run.
+corner, the die-area goal included. `wfe` is not. Its second floorplan (runs/top_floorplan2.rst, commit c7be912)
+routes without a marker and clears clock-pin slew, port register skew and the partition-edge shorts, but its
+sign-off still fails on setup and hold inside the top, slew and capacitance, antennas and a DRC rule, and the
+project's flat timing and layout figures fail too. The deciding `make signoff` from an empty build has not been
+run on this floorplan. Figures below come from that route unless the table names the release run
+(runs/release.rst, commit c78cf3b).
 
 Closed:
 
-- The partition, signed off (SIGNOFF PASS, 29 checks, also under `--release`), with its scan chains, four-state
-  reset, hold-buffer share and TopMetal2 spacing checks passing.
-- At the top: equivalence (the feed-register change of a1f3109 included), rtl, gatesim, bench, coverage, mutants,
-  crossings, hold at every corner and mode, recovery and removal, port register skew, static IR drop, the power
-  grid, placement, the kit's DRC decks (590 rules, 0 markers), the die-area goal, and every boundary path in flat
-  timing: each partition port group meets setup and hold in all four placements, and the tap spread is 26 ps at
-  slow and 20 ps at fast.
-- The hand-off: `make handoff-views` writes the views of both levels, `make top-htree` rebuilds the H-tree alone
-  with tap arrivals per corner, and flat timing writes a report per mode and corner (doc/integration.rst).
+- The partition, signed off (SIGNOFF PASS, 29 checks) with its chain pins on the north edge, with its scan
+  chains, four-state reset, hold-buffer share and TopMetal2 spacing checks passing.
+- At the top: routing (no marker after detailed routing), clocks (clock-pin slew and port register skew),
+  equivalence, rtl, gatesim, bench, coverage, mutants, crossings, static IR drop, the power grid, placement, the
+  die-area goal, and every boundary path in flat timing: each partition port group meets setup and hold in all
+  four placements, the tap spread is 28 ps at slow and 11 ps at fast, insertion is 4.64 ns, and every
+  partition register at a hop pin lies within 0.053 ns of its partition's mean.
+- The hand-off: `make handoff-views` writes the views of both levels, with each level's SDC at the slow and fast
+  corners, `make top-htree` rebuilds the H-tree alone with tap arrivals per corner, and flat timing writes a
+  report per mode and corner (doc/integration.rst).
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- Setup at slow, -3.87 ns on 136 of 8,084 endpoints, inside the top's control strip, where detailed routing
-  detours nets round the global-route overflow (three repair approaches failed, runs/top_route3.rst), and the
-  slew and capacitance misses on the same nets.
-- 15 Metal5 shorts and the 15 LVS faults that they make at the partition edge: global routing sends chain and
-  scan nets across the partitions when the horizontal channel is full.
-- Skew, 1.48 ns at slow against 0.7 ns: the waveform SRAM clocks came out 0.7 ns earlier once routed than the
-  balance had estimated.
-- Antennas (10 nets), clock-pin slew (398 ps on 23 slot-entry registers), six H-tree nets with Metal4 pieces, and
-  the hop budget's port register spread (0.16 ns where it assumes 0.10 ns).
-- Not run on this GDS: the kit's extra DRC decks (they ran clean on the second route's GDS, runs/extra_decks.rst)
-  and the stricter antenna deck.
+- Setup at slow, -0.70 ns on 14 of 8,084 endpoints (weak repair buffers on long nets in the input buffer's
+  staging logic), and hold at fast, -0.10 ns on 9 endpoints after the waveform SRAM read registers; the slew
+  and capacitance misses on the same kind of nets. Repair on the routed database has not been tried on this
+  layout.
+- Skew at slow, 0.90 ns against 0.7 ns (0.67 ns at typical and 0.53 ns at fast pass).
+- Antennas (10 nets), 2,048 metal1_pin off-grid markers inside `u_lane3`, one H-tree stub 4 um over its
+  allowance below Metal5, and 39 signal nets that antenna repair routed on TopMetal1 (fixed in the flow, not yet
+  routed).
+- Global routing leaves 129 overflows on the signal layers and 2,399 on TopMetal1, from the tree builder's nets
+  below the taps.
+- Not run on this GDS: the kit's extra DRC decks and the stricter antenna deck.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Clock | 120.3 MHz (8.31 ns), setup at slow with 5% OCV | wfe_lane +0.162 ns (signed off); wfe -3.87 ns, 136 of 8,084 endpoints | release |
-| Hold, both levels | met at slow and fast, both modes | wfe_lane +0.064 ns; wfe +0.032 ns at fast, +0.042 ns at slow | release |
-| Hold on partition hops | met in both modes | partition to partition +0.98 ns, partition to top +0.16 ns, top to partition +0.77 ns (fast, flat) | release |
-| Budgets in all four placements | every port group | met: worst +0.16 ns hold at fast (lane_out of u_lane0), worst setup +2.10 ns at slow (flat) | release |
-| Throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`, workload run) | release |
-| Mutants caught | 85%, 70% in control | wfe 26 of 30 and 18 of 20; wfe_lane 27 of 30 and 20 of 20 | release |
+| Clock | 120.3 MHz (8.31 ns), setup at slow with 5% OCV | wfe_lane +0.048 ns (signed off); wfe -0.700 ns, 14 of 8,084 endpoints | floorplan2 |
+| Hold, both levels | met at slow and fast, both modes | wfe_lane +0.052 ns; wfe -0.101 ns at fast on 9 endpoints inside the top | floorplan2 |
+| Hold on partition hops | met in both modes | partition to partition +0.96 ns, partition to top +0.13 ns, top to partition +0.86 ns (fast, flat) | floorplan2 |
+| Budgets in all four placements | every port group | met: worst +0.13 ns hold at fast (lane_out of u_lane0), worst setup +1.45 ns at slow (flat) | floorplan2 |
+| Throughput | 4 pixels per cycle | 4.0 (`FIGURE pixels_per_cycle`, workload run) | floorplan2 |
+| Mutants caught | 85%, 70% in control | wfe 86.7% and 90%; wfe_lane 27 of 30 and 20 of 20 | floorplan2, release |
 | Coverage | lines and branches | wfe 99.7% and 99.2%; wfe_lane 100% and 100% | release |
-| Cells | 17,000 per partition, 15,000 top, 83,000 in all | 14,107 per partition, 28,618 top, 85,046 in all (NUM_SLOTS 32, doc/plan.rst) | release |
-| Partition utilization | 52% | 51.9% at the floorplan, 59.8% routed (signoff) | release |
-| Channels | at most 50 um | 49.92 um across, 49.98 um up | release |
-| Insertion delay | at most 5.1 ns | 4.32 ns at slow, 1.96 ns at fast (flat) | release |
-| Skew | within 0.7 ns | 1.48 ns at slow, 0.98 ns typical, 0.70 ns at fast (flat) | release |
-| Tap spread | within 150 ps at both corners | 26 ps at slow, 20 ps at fast (flat); 28 to 31 ps from `make top-htree` before routing | release |
-| Hold buffers | under 10% of cell area | wfe_lane 1.90%, wfe 1.63%, both levels 1.80% | release |
-| Static IR drop | 3% per rail (1.5% partition, 1.5% top) | wfe_lane 0.15%, wfe 0.13% | release |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 markers on both GDS files | release |
-| Flat timing, both levels | met with extracted parasitics | fails on setup inside the top and on skew (above) | release |
-| Scan shift | every chain | wfe_lane 4 x 758 flops, wfe 4 chains through both levels | release |
-| Reset, four-state | no control output unknown after reset | no output unknown, none active in reset (RTL, Icarus) | release |
+| Cells | 17,000 per partition, 15,000 top, 83,000 in all | 14,107 per partition, 28,618 top, 85,046 in all (NUM_SLOTS 32, doc/plan.rst) | floorplan2 |
+| Partition utilization | 52% | 51.9% at the floorplan, 56.1% routed (layout figures) | floorplan2 |
+| Channels | at most 50 um | 49.92 um across, 49.98 um up | floorplan2 |
+| Insertion delay | at most 5.1 ns | 4.64 ns at slow, 2.11 ns at fast (flat) | floorplan2 |
+| Skew | within 0.7 ns | 0.90 ns at slow, 0.67 ns typical, 0.53 ns at fast (flat) | floorplan2 |
+| Tap spread | within 150 ps at both corners | 28 ps at slow, 11 ps at fast (flat); 26 to 29 ps from `make top-htree` before routing | floorplan2 |
+| Hold buffers | under 10% of cell area | wfe_lane 1.97%, wfe 1.72%, both levels 1.88% | floorplan2 |
+| Static IR drop | 3% per rail (1.5% partition, 1.5% top) | wfe_lane 0.13%, wfe 0.17% | floorplan2 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 markers on both GDS files | floorplan2 |
+| Flat timing, both levels | met with extracted parasitics | fails on setup and hold inside the top and on skew at slow (above) | floorplan2 |
+| Scan shift | every chain | wfe_lane 4 x 758 flops, wfe 4 chains through both levels | floorplan2 |
+| Reset, four-state | no control output unknown after reset | no output unknown, none active in reset (RTL, Icarus) | floorplan2 |
 
+"floorplan2" is the first route of the second floorplan, commit c7be912 (runs/top_floorplan2.rst), and
 "release" is runs/release.rst, commit c78cf3b. The same figures for the earlier routes are in runs/runs.rst.
 
 ## Release 1.0
@@ -95,11 +100,11 @@ link to a roomy folder first if you like; every result is rebuilt from the commi
 | `make lane-place`, `make lane-final`, `make lane-views` | the partition through global placement (CI), to GDS (variant `route`), and its LEF, per-corner Liberty views, latency and GDS for the top |
 | `make top-detail-place`, `make top-cts`, `make top-final` | the top through detailed placement, the clock tree, and GDS |
 | `make top-htree` | the H-tree script alone on the placed top: the tree's database and the clock arrivals per corner in `build/wfe/htree/` |
-| `make handoff-views` | GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins and the SDC of each mode, for both levels, in `build/handoff/` with a manifest |
+| `make handoff-views` | GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins and the SDC of each mode at the slow and fast corners, for both levels, in `build/handoff/` with a manifest |
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus (RTL and the kit's models) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists (Icarus, kit models) |
-| `make flat-timing` | flat timing of both levels in OpenSTA with each level's extracted parasitics: per mode and corner the tap arrivals, insertion, skew, the worst paths of each group, every port group's margin in the four placements and the clock arrival at the top's port registers |
-| `make layout-figures`, `make tm2-spacing` | hold-buffer share and utilization of both final databases, each H-tree net's wire by layer on the top (fails where a tree net runs below Metal5 beyond its pin access), and the TopMetal2 spacing rule on both GDS files |
+| `make flat-timing` | flat timing of both levels in OpenSTA with each level's extracted parasitics: per mode and corner the tap arrivals, insertion, skew, the worst paths of each group, every port group's margin in the four placements, the clock arrival at the top's port registers, and each partition's registers at its hop pins against its mean arrival (at most 0.10 ns off) |
+| `make layout-figures`, `make tm2-spacing` | hold-buffer share and utilization of both final databases, each H-tree net's wire by layer on the top (fails where a tree net runs below Metal5 beyond its pin access, or where a net that is not a clock net has wire on TopMetal1), and the TopMetal2 spacing rule on both GDS files |
 | `make top-eco WFE_ECO=1` | the repair stage on the routed top (variant `eco`), which `make signoff` leaves out (runs/top_route3.rst) |
 
 CI runs `.ci/run`, which installs what it uses and calls `make -j4 test`. Each own check was seen to fail on a bad
@@ -119,9 +124,9 @@ compared the partitions' scan inputs and found the flow's latches in front of th
 since, in commit a1f3109: the lane feed registers in `rtl/wfe_seq.sv` are kept per partition (`(* keep *)` on a
 generate branch per lane). Synthesis had merged the lanes' equal `lane_in_op` and `lane_in_valid` bits into one
 flop that drove all four partitions round the quad, which flat timing reported as the worst top-to-partition path
-(-0.43 ns at slow, runs/top_route2.rst). Bench, equiv and rtl pass with it (runs/release.rst). The outlines are fixed with the freeze:
+(-0.43 ns at slow, runs/top_route2.rst). Bench, equiv and rtl pass with it (runs/release.rst). The outlines are fixed with the freeze. The top's changed once since, with its second floorplan, which is 187.20 um narrower and stays within the die-area goal of the first outline (runs/top_floorplan2.rst):
 
 | Level | Die (um) | Core (um) | Utilization that sets it |
 | --- | --- | --- | --- |
 | wfe_lane | 859.20 x 861.84 | 839.04 x 839.16 | 52% of the core for the scan-replaced netlist as synthesized (51.9% at the floorplan and 59.8% routed in runs/release.rst) |
-| wfe | 3339.36 x 2649.78 | 3272.16 x 2581.74 | set by the quad of partitions, the SRAM columns and rows, and the top logic at half density in its regions |
+| wfe | 3152.16 x 2649.78 | 3084.96 x 2581.74 | set by the quad of partitions, the SRAM columns and rows, and the top logic in its regions: the control block at 60% after growth, the stream logic at half density (second floorplan, runs/top_floorplan2.rst; 3339.36 x 2649.78 before) |
