@@ -202,6 +202,9 @@ The steps of ``make signoff`` ran in order on that build, the top's
                       open: antenna, lvs, slack, electrical, record)
    signoff run signoff/wfe.toml --only lvs,levels (partition GDS copied again):
                       lvs 11 of 12 (fails only on its pending row), levels PASS
+   signoff run signoff/wfe.toml --only routing,clocks,antenna,electrical,slack,record, with this record's
+                      pending file: routing and clocks PASS; antenna, slack, electrical and record open
+                      under their rows
    reset-sim: pass
    scan-sim: pass (SCAN SHIFT PASS wfe)
    flat-timing: FAIL (setup at func/slow, skew at slow, hold at fast)
