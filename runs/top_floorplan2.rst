@@ -286,7 +286,7 @@ within 0.053 ns of their partition's mean at every corner, measured by flat
 timing's new hop-register figure, so the hop budget's assumption holds and
 its pending row is removed.
 
-The 2,048 DRC markers were not read further in this session. The partition's
+The 2,048 DRC markers have not been read further. The partition's
 own drc passes on its GDS, and the release run's top had no marker of the
 rule, so the partition's new orientation of pins or the top's merge is the
 first thing to look at.
