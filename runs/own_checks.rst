@@ -71,9 +71,11 @@ in tests/cases/, except the two that need a built database, named below.
      - ``wfe signal nets on TopMetal1 39`` (``u_wave/_0386_`` 924.3 um),
        ``LAYOUT FIGURES FAIL``, exit 1
    * - ``scripts/flat_timing.py``, partition hop registers
-     - not yet run on a bad input
-     - open: the check has run only on the routed top of
-       runs/top_floorplan2.rst
+     - ``flat_timing_hop_late.py`` writes the partition netlist of
+       runs/top_floorplan2.rst with the ``chain_in_valid`` register clocked
+       through four delay cells (func mode, slow corner)
+     - ``hop registers u_lane0 chain_in 2.3297 <= 0.10 FAIL`` (+2.330 ns from
+       the mean), ``FLAT TIMING FAIL``, exit 1
 
 The scan shift simulation passed on the signed-off partition (four chains
 of 758 flops, 8 s), and the hold-buffer share, utilization and TopMetal2

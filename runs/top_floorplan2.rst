@@ -299,4 +299,3 @@ What was not run
 - The kit's extra DRC decks and the stricter antenna deck on this GDS.
 - The fix for signal nets on TopMetal1 (``detail_route.tcl``) and the split
   of the west tap, which are the next route's changes.
-- Flat timing's hop-register figure on a bad input.
