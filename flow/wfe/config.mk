@@ -130,6 +130,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Plain fill only: the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Signal nets that detailed routing took up to TopMetal1 are routed again before fill (signal_tm1.tcl)
+export PRE_FILLCELL_TCL = $(WFE_FLOW_DIR)/signal_tm1.tcl
 
 # Stage inputs that ORFS does not track
 WFE_STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -140,3 +142,4 @@ $(WFE_STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(WFE_FLOW_DIR)/clock_
   $(WFE_FLOW_DIR)/join_regions.tcl
 $(WFE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(WFE_FLOW_DIR)/partition_antennas.tcl $(WFE_FLOW_DIR)/clock_balance.tcl
 $(WFE_STAGES)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
+$(WFE_STAGES)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

@@ -1,0 +1,125 @@
+wfe second floorplan: tree nets on the clock layers, signal nets off TopMetal1
+==============================================================================
+
+Two misses of the H-tree layer check in runs/top_floorplan2_route4.rst had
+no known cause: clock_center_net ran 889 um on Metal4, and four signal
+nets had 6 to 37 um of TopMetal1 wire. Both were traced on that build's
+databases, and the fixes were tried on its clock tree (its
+``4_1_cts.odb``) with 4 threads at global routing and 6 in the route stage.
+
+clock_center_net on Metal4
+--------------------------
+
+A probe in the global routing stage printed the tree nets' guides after
+each route. The first global route of the stage already gave the net
+1,039 um of Metal4 and no TopMetal1, and clock_control_feed_net 652 um of
+Metal4:
+
+.. code-block:: text
+
+   PROBE first clock_center_net type=CLOCK guides=Metal1 70 Metal2 70 Metal3 70 Metal4 1039 Metal5 552
+   PROBE first clock_control_feed_net type=CLOCK guides=Metal5 358 TopMetal1 57 Metal4 652 ...
+
+Both nets are clock nets that drive only buffers, so their range is
+Metal5 to TopMetal1, and TopMetal1 in the vertical channel was not full
+(one guide crossed it between y = 1,700 and 2,000 um). Disconnecting and
+reconnecting a pin left the routes as they were, since the router keeps
+the net it first saw. Made anew under the same name and routed
+incrementally, in a session that built the stage's grid again, both nets
+came out on the clock layers:
+
+.. code-block:: text
+
+   PROBE remade, clock range clock_center_net CLOCK Metal5 544 Metal4 70 Metal3 70 Metal2 70 Metal1 70 TopMetal1 927
+   PROBE remade, clock range clock_control_feed_net CLOCK Metal1 42 Metal2 42 Metal3 42 Metal4 42 Metal5 372 TopMetal1 612
+
+The cause inside the router was not found. Commit 93b904f makes every tree
+net that drives only buffers and has a guide over two gcells long below
+Metal5 anew, after the first route (with the inner nets that go to the
+signal layers) and again after antenna repair. The second pass is needed:
+with the first alone, the stage's later incremental routes gave
+clock_center_net 712 um of Metal4 again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing on the fourth route's tree
+     - route4 (86b60be)
+     - first pass only
+     - 93b904f
+   * - clock_center_net, Metal4 guides
+     - 1,039 um, no TopMetal1
+     - 712 um
+     - 133 um (pin stacks), TopMetal1 892 um
+   * - clock_control_feed_net, Metal4 guides
+     - 652 um
+     - 42 um
+     - 42 um (pin stacks)
+   * - Tree nets made anew (after the first route, after antenna repair)
+     - none
+     - 36 (leaf nets included)
+     - 4 and 3
+   * - Tree nets left with a guide over two gcells below Metal5
+     - 
+     - 
+     - 2 (21.6 um jogs between adjacent delay buffers at the up middle)
+   * - Setup and hold after the stage's repair (flow figures)
+     - +0.018 ns, +0.050 ns
+     - 
+     - +0.024 ns, +0.051 ns
+   * - Overflow after the first route
+     - 0
+     - 0
+     - 0
+
+Signal nets on TopMetal1
+------------------------
+
+The detailed router took chain13_data[11] up to TopMetal1 beside the
+centre buffer (21 um), and the repair stage's routes took four more
+(u_seq/align_code[2] 34 um at the centre, u_wave/net6128 6 um over
+u_wave7, net7391 26 um and net10955 37 um in the west band). None had a
+TopMetal1 guide: the router's range reaches TopMetal1 for the tree's
+guides and is open to every net.
+
+Three ways of keeping the router off TopMetal1 were tried, each by
+taking the wires off the nets and closing free TopMetal1 columns with
+obstructions, each 2.5 um from any other TopMetal1 shape (the tree's
+wires, vias and guides, the supply straps and vias) and 5 um from wide
+ones and from the partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - A window of 20 um around each net, on the routed database in a session of its own (4 threads)
+     - the four nets left TopMetal1 and the route ended with 0 markers, but another net (u_wave/net5330) went up instead; after a second round in the same session u_wave/net6128 was on TopMetal1 again, at x = 2,645 um, outside the first round's window
+   * - Every free column of the die (4,921 obstructions), after an earlier detailed route in the same session
+     - u_wave/net6128 came back at x = 2,605 um on a closed column: the router had not read the obstructions
+   * - Every free column, built around the tree's TopMetal1 guides before the route stage's first detailed route (4,812 obstructions), kept through the repair stage
+     - the first detailed route put no signal net on TopMetal1 (0 markers), but the repair stage then stopped with a crash (signal 11 in the router's pin access update, inside global routing's incremental end) after its repair, where route4 had not
+
+The step now runs before fill, in a session of its own (signal_tm1.tcl
+as ``PRE_FILLCELL_TCL``): where signal nets have TopMetal1 wire, every free
+column of the die is closed, their wires go, the router routes them again,
+and the obstructions go. On the fourth route's routed top (its
+``5_2_route.odb``, ``make do-5_3_fillcell``, 4 threads):
+
+.. code-block:: text
+
+   [INFO FLW-0957] signal TopMetal1: 4 nets routed again ({u_seq/align_code\[2\]} u_wave/net6128 net7391 net10955), 4807 obstructions
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0958] signal TopMetal1: 0 nets left
+
+The fill stage took 13.5 minutes instead of about one. The same step run
+by hand on that database also left no antenna violation
+(``check_antennas``). A top with no such net skips the route.
+
+The route-stage trial of the third kind also measured the tree after its
+first detailed route (the layout figures' H-tree table on its
+``5_2_route_unrepaired.odb``): every one of the 39 tree nets within its
+allowance below Metal5, clock_center_net with 22 um of Metal4 (60 um
+allowed), 869 um of TopMetal1 and 464 um of Metal5. That trial did not
+reach a routed top, so the tree's layers after the repair stage and the
+layout figures of a whole build are not yet measured with these changes.
