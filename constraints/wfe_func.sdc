@@ -16,15 +16,11 @@ set_clock_uncertainty -setup 0.25 [get_clocks aclk]
 set_clock_uncertainty -hold 0.05 [get_clocks aclk]
 
 # Mode
-# test_mode only moves every reset net to the pin, so the functional mode holds it low. The flow (WFE_FLOW_SDC)
-# leaves it free, with no path from it timed, since it is static in every mode: held by case analysis, its net
-# carried no slew, and the repair left the port driving its 21 loads across the die unbuffered (2.724 ns of slew
-# at slow against 2.507 ns at sign-off, runs/top_floorplan2_route4.rst).
-if {![info exists ::env(WFE_FLOW_SDC)]} {
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  set_false_path -from [get_ports test_mode]
-}
+# test_mode only moves every reset net to the pin, so the functional mode holds it low. The flow holds it too:
+# left free, it made the reset wrapper's bypass from rst_n to every reset net a timed path in the flow, and the
+# repair after routing stopped on it (runs/top_floorplan2_route5.rst). The flow's repair at global routing lifts
+# the case analysis for its slew repair alone (global_route.tcl), so that the port net gets buffers.
+set_case_analysis 0 [get_ports test_mode]
 
 # scan_en is held low as well at sign-off. The flow sets WFE_FLOW_SDC and leaves it free, so that hold repair
 # also sees the shift paths. scan_en is static in capture and shift runs at 25 MHz, so its setup paths at this

@@ -287,7 +287,15 @@ if {[info commands ::stock_repair_design_helper] eq ""} {
       estimate_parasitics -placement
       estimate_parasitics -global_routing
     }
-    ::stock_repair_design_helper {*}$args
+    # The SDC holds test_mode by case analysis, so its net carries no slew, and the repair had left the port
+    # driving its 21 loads across the die unbuffered (2.724 ns at slow against 2.507 ns at sign-off,
+    # runs/top_floorplan2_route4.rst). The case analysis is lifted for this slew and capacitance repair alone;
+    # timing repair keeps it, since with test_mode free the reset bypass from rst_n becomes a timed path
+    # (runs/top_floorplan2_route5.rst).
+    unset_case_analysis [get_ports test_mode]
+    set failed [catch {::stock_repair_design_helper {*}$args} result options]
+    set_case_analysis 0 [get_ports test_mode]
+    return -options $options $result
   }
 }
 
