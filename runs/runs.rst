@@ -190,6 +190,26 @@ overflow and DRC are not reached before routing, so those columns say so.
      - 0 on every layer
      - 0 router markers; DRC main decks 0; LVS clean
      - 834,120 (layout figures)
+   * - `top_floorplan2_route5 <top_floorplan2_route5.rst>`_
+     - wfe
+     - e663b2d (make signoff from an empty build, meant as the release run; wfe_lane SIGNOFF PASS, also with --release)
+     - detailed routing; the repair stage stopped (ODB-0372) on a reset path that the flow's SDC had made live
+     - -5.250 at global routing (the reset bypass from rst_n; no such path at sign-off)
+     - -9,758.6 over 4,566 endpoints (same)
+     - +0.051 at global routing
+     - 0 on every layer
+     - 0 router markers after detailed routing; no GDS
+     - not recorded
+   * - `top_floorplan2_tree_trial <top_floorplan2_tree_trial.rst>`_
+     - wfe
+     - 93b904f and 321e1be, trials on top_floorplan2_route4's clock tree and routed top
+     - global routing, the first detailed route, and the fill stage's TopMetal1 step
+     - +0.024 at global routing (flow figure)
+     - not recorded
+     - +0.051 at global routing
+     - 0 on every layer
+     - 0 router markers after the first detailed route and after the TopMetal1 step
+     - not recorded
    * - `extra_decks <extra_decks.rst>`_
      - wfe
      - the GDS of top_route2 (4272532)

@@ -112,7 +112,7 @@ and the obstructions go. On the fourth route's routed top (its
    [INFO DRT-0199]   Number of violations = 0.
    [INFO FLW-0958] signal TopMetal1: 0 nets left
 
-The fill stage took 13.5 minutes instead of about one. The same step run
+The fill stage took 13.5 minutes instead of 11 seconds. The same step run
 by hand on that database also left no antenna violation
 (``check_antennas``). A top with no such net skips the route.
 

@@ -16,47 +16,60 @@ Runs are recorded in [runs/](runs/).
 ## Status
 
 The design is not signed off. `wfe_lane` is: `signoff run` gives SIGNOFF PASS on every check at every mode and
-corner, the die-area goal included, again in the build of runs/top_floorplan2_route4.rst. `wfe` is not, but that
-build, made from an empty folder with the flow files of commit 86b60be (runs/top_floorplan2_route4.rst says how
-it was run), leaves it two misses from sign-off: `signoff run` passes setup (+0.043 ns at slow), hold (+0.034 ns at
-fast), clocks, antennas, routing (no router marker), DRC (main decks, no marker) and LVS, and flat timing passes
-(skew 0.576 ns at slow, insertion 4.60 ns, tap spread 32 ps). Its sign-off run reads FAIL on five groups only
-because their pending rows had nothing left to hold; those rows are removed. The release run (`make signoff` once
-from an empty build, then `signoff run --release`) has not been made on this flow, so release 1.0 below stays the
+corner, the die-area goal included, and `signoff run --release` passes too, on a partition built by `make signoff`
+from an empty build of commit e663b2d (runs/top_floorplan2_route5.rst). `wfe` is not.
+
+That `make signoff` was to be the release run, and it stopped in the top's route stage. Commit 9a3bc27 had left
+test_mode free in the flow's SDC so that the repair would buffer the port (it did), but with test_mode free the
+reset wrapper's bypass from the pin rst_n to every reset net became a timed path in the flow (-5.25 ns at
+u_lane0/rst_n at global routing), and the repair after detailed routing stopped on the held reset tree
+(ODB-0372). Sign-off never had that path, since its modes hold test_mode by case analysis. The flow's SDC holds
+test_mode again, and the repair at global routing lifts the case analysis for its slew and capacitance repair
+alone, which buffers the port net (global_route.tcl).
+
+The last routed and signed-off top is therefore still the build of runs/top_floorplan2_route4.rst (flow files of
+commit 86b60be, a build from an empty folder), and the table below gives its figures: `signoff run` passes setup
+(+0.043 ns at slow), hold (+0.034 ns at fast), clocks, antennas, routing, DRC (main decks) and LVS, and flat timing
+passes (skew 0.576 ns at slow, insertion 4.60 ns, tap spread 32 ps). The release run (`make signoff` once from an
+empty build, then `signoff run --release`) has not been completed on this flow, so release 1.0 below stays the
 last release.
 
-The figures in the table below come from that build unless the run column says otherwise. The route stage that
-made them comes from commits f1b70e9 to 86b60be (runs/top_floorplan2_route3.rst): the global router's grid in the
-detailed router's session is built as in global routing, antenna diodes go in on the global routes, signal nets
-that global routing put on TopMetal1 are routed again without it, and the repair after routing estimates the nets
-that it makes, extracts in a session of its own (extraction had stripped the router's patches) and ends each leaf
-delay chain in a strong buffer.
+Since route4, three flow changes address its misses. Each was tried on part of a run, and none has been through a
+whole build:
+
+- The port net test_mode is buffered by the repair at global routing, with its case analysis lifted for that
+  repair alone (8632d2e): on route4's clock tree the port then drives one buffer, with setup and hold after the
+  stage's repair as before.
+- Tree nets that come out of a global route with guides below Metal5 are routed again on the clock layers
+  (93b904f): clock_center_net went from 1,039 um of Metal4 guides to TopMetal1 and Metal5, and after the first
+  detailed route of a trial every tree net was within its allowance below Metal5.
+- Signal nets that detailed routing takes up to TopMetal1 are routed again before fill with TopMetal1 closed
+  (321e1be): 4 such nets to 0 on route4's routed top, with no router marker (runs/top_floorplan2_tree_trial.rst,
+  which has the tree trial too).
 
 Closed:
 
-- The partition, signed off (SIGNOFF PASS, 29 checks), with its scan chains, four-state reset, hold-buffer share and
-  TopMetal2 spacing checks passing.
+- The partition, signed off (SIGNOFF PASS, 29 checks, also with `--release`), with its scan chains, four-state
+  reset, hold-buffer share and TopMetal2 spacing checks passing.
 - At the top (runs/top_floorplan2_route4.rst): setup and hold in both modes at every corner, clocks (clock-pin slew,
   port register skew), antennas, routing, DRC with the kit's main decks, LVS, equivalence, rtl, gatesim, bench,
   coverage, mutants, crossings, static IR drop (0.13%), the power grid, placement, the die-area goal; flat timing
   with skew, insertion, tap spread, every boundary group in all four placements and the hop registers (within
-  0.053 ns of their partition's mean); global routing with no overflow on any layer from an empty build; scan
-  shift, four-state reset, hold-buffer share and TopMetal2 spacing.
+  0.053 ns of their partition's mean); global routing with no overflow on any layer from an empty build (again in
+  runs/top_floorplan2_route5.rst); scan shift, four-state reset, hold-buffer share and TopMetal2 spacing.
 - The hand-off: `make handoff-views` writes the views of both levels, with each level's SDC at the slow and fast
-  corners, `make top-htree` rebuilds the H-tree alone with tap arrivals per corner (it runs again since 86b60be),
-  and flat timing writes a report per mode and corner (doc/integration.rst).
+  corners, `make top-htree` rebuilds the H-tree alone with tap arrivals per corner, and flat timing writes a
+  report per mode and corner (doc/integration.rst).
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- Electrical: 6 pins of the port net test_mode over the slew limit at slow (2.724 ns against 2.507 ns); the port
-  drives 21 loads across the die with no buffer, since the flow's SDC held it by case analysis. Commit 9a3bc27
-  leaves it free in the flow, and repair then buffers it at global routing (0.36 ns estimated); not yet routed.
-- H-tree layers: clock_center_net runs 889 um on Metal4: global routing gave it Metal4 guides after the tap balance
-  had put two delay buffers behind it, for a reason not yet found; clock_up_node_net is 1.7 um over its
-  allowance; 4 signal nets have 26 to 37 um of TopMetal1 wire from detailed routing. The H-tree sites of commit
-  4f44e02 put the node nets on Metal5 alone at global routing; they have not been routed.
-- Not run: `make signoff` once from an empty build on this flow and `signoff run --release`, the kit's extra DRC
-  decks and the stricter antenna deck on the final GDS.
+- Electrical: 6 pins of the port net test_mode over the slew limit at slow in route4 (2.724 ns against
+  2.507 ns). The repair at global routing buffers the port net since 8632d2e; not yet routed and signed off.
+- H-tree layers in route4: clock_center_net 889 um of Metal4, clock_up_node_net 1.7 um over its allowance, and
+  4 signal nets with 6 to 37 um of TopMetal1 wire. Addressed by 4f44e02, 93b904f and 321e1be; not yet measured on
+  a whole build.
+- Not run: the release run on this flow (`make signoff` once from an empty build and `signoff run --release` on
+  the top), and the kit's extra DRC decks and the stricter antenna deck on its GDS.
 
 ## Targets and results
 
@@ -79,12 +92,13 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 | Static IR drop | 3% per rail (1.5% partition, 1.5% top) | wfe_lane 0.13%, wfe 0.13% | route4 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 markers on both GDS files | route4 |
 | Flat timing, both levels | met with extracted parasitics | FLAT TIMING PASS | route4 |
-| Electrical | slew, capacitance and fanout limits | 6 pins over the slew limit at slow on the port net test_mode (2.724 ns against 2.507) | route4 |
-| H-tree on Metal5 and TopMetal1 | tree nets within their allowance below Metal5 | 2 of 41 nets over (clock_center_net 889 um of Metal4); 4 signal nets with TopMetal1 wire | route4 |
+| Electrical | slew, capacitance and fanout limits | 6 pins over the slew limit at slow on the port net test_mode (2.724 ns against 2.507); the port net is buffered at global routing since 8632d2e, not yet routed | route4 |
+| H-tree on Metal5 and TopMetal1 | tree nets within their allowance below Metal5 | 2 of 41 nets over (clock_center_net 889 um of Metal4); 4 signal nets with TopMetal1 wire. With 93b904f and 321e1be: 39 of 39 within after the first detailed route, and 0 signal nets on TopMetal1 after the fill stage's step (trials on route4's databases) | route4, tree_trial |
 | Scan shift | every chain | wfe_lane 4 x 758 flops, wfe 4 chains through both levels (SCAN SHIFT PASS) | route4 |
 | Reset, four-state | no control output unknown after reset | no output unknown, none active in reset (RTL, Icarus; TOP RESET PASS) | route4 |
 
 "route4" is runs/top_floorplan2_route4.rst (flow files of commit 86b60be, a build from an empty folder),
+"tree_trial" is runs/top_floorplan2_tree_trial.rst (commits 93b904f and 321e1be on route4's databases),
 "floorplan2" is runs/top_floorplan2.rst (commit c7be912) and "release" is runs/release.rst (commit c78cf3b). The
 same figures for the earlier routes are in runs/runs.rst.
 
