@@ -157,58 +157,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 973 "global route: TopMetal1 taken out over $tm1_blocked partitions"
 
-# Nets made anew under their own names with the given types, and routed again. The router keeps the type with
-# which it first saw a net, so a changed type alone is not routed again.
-proc ::wfe_remake {pairs} {
-  set block [ord::get_db_block]
-  ::stock_global_route -start_incremental
-  foreach {net type} $pairs {
-    set name [$net getName]
-    set iterms [$net getITerms]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $net rename ${name}_old
-    set remade [odb::dbNet_create $block $name]
-    $remade setSigType $type
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $remade
-    }
-    odb::dbNet_destroy $net
-    $remade setDoNotTouch $held
-  }
-  ::stock_global_route -end_incremental -allow_congestion
-}
-
-# Tree nets that drive only buffers and inverters, with a guide longer than two gcells below Metal5 (a pin's
-# via stack is a gcell). Nets that clock registers take the signal layers by design (clock_split.tcl's leaves).
-proc ::wfe_low_tree_nets {} {
-  set tile [lindex [[[ord::get_db_block] getGCellGrid] getGridX] 1]
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![tree_net [$net getName]]} {
-      continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv|antenna)} [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {[[$guide getLayer] getRoutingLevel] < 5 && max([$box dx], [$box dy]) > 2 * $tile} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # The stage's later incremental routes, after repair, keep going on any overflow that is left, so that the
 # run reaches detailed routing and shows where it stands
 if {[info commands ::stock_global_route] eq ""} {
@@ -243,19 +191,26 @@ if {[info commands ::stock_global_route] eq ""} {
           lappend inner $net
         }
       }
-      # Tree nets that the first route left on the signal layers
-      # In the fourth route the first global route gave clock_center_net 1,039 um and clock_control_feed_net
-      # 652 um of Metal4 guides, although the clock range starts at Metal5, and detailed routing followed them
-      # (889 um of Metal4 on clock_center_net). On that build's routes, in a session that built the stage's grid
-      # again, both nets made anew and routed incrementally came out on Metal5 and TopMetal1 with only the via
-      # stacks at their pins below. Every tree net with a guide longer than two gcells below Metal5 is made
-      # anew here with the inner nets.
-      set low_tree [::wfe_low_tree_nets]
-      set low_names [lmap net $low_tree {$net getName}]
-      ::wfe_remake [concat [join [lmap net $inner {list $net SIGNAL}]] [join [lmap net $low_tree {list $net CLOCK}]]]
+      # The router keeps the type with which it first saw a net, so each net is made anew under its own name.
+      ::stock_global_route -start_incremental
+      set block [ord::get_db_block]
+      foreach net $inner {
+        set name [$net getName]
+        set iterms [$net getITerms]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $net rename ${name}_signal
+        set signal [odb::dbNet_create $block $name]
+        $signal setSigType SIGNAL
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $signal
+        }
+        odb::dbNet_destroy $net
+        $signal setDoNotTouch $held
+      }
+      ::stock_global_route -end_incremental -allow_congestion
       utl::info FLW 997 "global route: [llength $inner] inner nets of the clock trees routed again on the signal layers"
-      utl::info FLW 990 "global route: [llength $low_names] tree nets routed again on the clock layers\
-        ([lrange $low_names 0 9]), [llength [::wfe_low_tree_nets]] left"
     }
     foreach master $::wfe_partition_masters {
       $master setType BLOCK
@@ -327,16 +282,6 @@ if {[info commands ::stock_repair_antennas] eq ""} {
     set failed [catch {::stock_repair_antennas {*}$args} result options]
     foreach net $held {
       $net setDoNotTouch 1
-    }
-    if {!$failed} {
-      # The incremental routes of this stage (the balance's placement, repair, the diodes) left clock_center_net
-      # with 712 um of Metal4 guides again in a trial, after the first route's nets had been made anew, so the
-      # tree nets are checked once more after the last of them.
-      set low_tree [::wfe_low_tree_nets]
-      set low_names [lmap net $low_tree {$net getName}]
-      ::wfe_remake [join [lmap net $low_tree {list $net CLOCK}]]
-      utl::info FLW 991 "global route: [llength $low_names] tree nets routed again on the clock layers after antenna\
-        repair ([lrange $low_names 0 9]), [llength [::wfe_low_tree_nets]] left"
     }
     return -options $options $result
   }
