@@ -202,8 +202,8 @@ overflow and DRC are not reached before routing, so those columns say so.
      - not recorded
    * - `top_floorplan2_tree_trial <top_floorplan2_tree_trial.rst>`_
      - wfe
-     - 93b904f and 321e1be, trials on top_floorplan2_route4's clock tree and routed top
-     - global routing, the first detailed route, and the fill stage's TopMetal1 step
+     - 93b904f (reverted in c20f398), 321e1be and 8632d2e, trials on top_floorplan2_route4's clock tree and routed top
+     - global routing, the first detailed route (the repair stage crashed twice), and the fill stage's TopMetal1 step
      - +0.024 at global routing (flow figure)
      - not recorded
      - +0.051 at global routing

@@ -76,7 +76,7 @@ What the run showed before it stopped
    * - H-tree sites of 4f44e02
      - clock_up_node_net and clock_down_node_net without a guide over two gcells below Metal5
    * - clock_center_net at global routing
-     - 514 um of Metal4 guides (a 367 um run at x = 1,678 um), as in route4; 93b904f addresses it
+     - 514 um of Metal4 guides (a 367 um run at x = 1,678 um), as in route4 (runs/top_floorplan2_tree_trial.rst)
    * - Detailed routing
      - 0 markers, 10:28 to about 11:00
    * - Repair stage

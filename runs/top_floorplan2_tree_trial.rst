@@ -33,10 +33,10 @@ came out on the clock layers:
    PROBE remade, clock range clock_center_net CLOCK Metal5 544 Metal4 70 Metal3 70 Metal2 70 Metal1 70 TopMetal1 927
    PROBE remade, clock range clock_control_feed_net CLOCK Metal1 42 Metal2 42 Metal3 42 Metal4 42 Metal5 372 TopMetal1 612
 
-The cause inside the router was not found. Commit 93b904f makes every tree
+The cause inside the router was not found. Commit 93b904f made every tree
 net that drives only buffers and has a guide over two gcells long below
 Metal5 anew, after the first route (with the inner nets that go to the
-signal layers) and again after antenna repair. The second pass is needed:
+signal layers) and again after antenna repair. The second pass was needed:
 with the first alone, the stage's later incremental routes gave
 clock_center_net 712 um of Metal4 again.
 
@@ -120,6 +120,27 @@ The route-stage trial of the third kind also measured the tree after its
 first detailed route (the layout figures' H-tree table on its
 ``5_2_route_unrepaired.odb``): every one of the 39 tree nets within its
 allowance below Metal5, clock_center_net with 22 um of Metal4 (60 um
-allowed), 869 um of TopMetal1 and 464 um of Metal5. That trial did not
-reach a routed top, so the tree's layers after the repair stage and the
-layout figures of a whole build are not yet measured with these changes.
+allowed), 869 um of TopMetal1 and 464 um of Metal5.
+
+The remade tree nets taken back
+-------------------------------
+
+That trial's crash was first put down to the obstructions. A second
+route-stage trial on the global routes of 93b904f and 8632d2e, with no
+obstruction in the route stage, crashed at the same point, 30 minutes into
+the stage, after the repair's legalization:
+
+.. code-block:: text
+
+   Signal 11 received
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+    4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+   ...
+   11# drt::FlexPA::updateDirtyInsts()
+   13# grt::GlobalRouter::updateDirtyRoutes(bool)
+   14# grt::GlobalRouter::endIncremental(bool)
+
+Both crashed trials had the tree nets made anew at global routing, and the
+route stage of route4, without them, passed this point. The cause in the
+router was not found, and commit 93b904f is reverted, so clock_center_net's
+Metal4 stays open. The TopMetal1 step before fill does not depend on it.

@@ -27,25 +27,26 @@ u_lane0/rst_n at global routing), and the repair after detailed routing stopped 
 test_mode again, and the repair at global routing lifts the case analysis for its slew and capacitance repair
 alone, which buffers the port net (global_route.tcl).
 
-The last routed and signed-off top is therefore still the build of runs/top_floorplan2_route4.rst (flow files of
-commit 86b60be, a build from an empty folder), and the table below gives its figures: `signoff run` passes setup
-(+0.043 ns at slow), hold (+0.034 ns at fast), clocks, antennas, routing, DRC (main decks) and LVS, and flat timing
-passes (skew 0.576 ns at slow, insertion 4.60 ns, tap spread 32 ps). The release run (`make signoff` once from an
-empty build, then `signoff run --release`) has not been completed on this flow, so release 1.0 below stays the
-last release.
+The last top that was routed and judged by `signoff run` is therefore still the build of
+runs/top_floorplan2_route4.rst (flow files of commit 86b60be, a build from an empty folder), and the table below
+gives its figures: `signoff run` passes setup (+0.043 ns at slow), hold (+0.034 ns at fast), clocks, antennas,
+routing, DRC (main decks) and LVS, and flat timing passes (skew 0.576 ns at slow, insertion 4.60 ns, tap spread 32
+ps). The release run (`make signoff` once from an empty build, then `signoff run --release`) has not been completed
+on this flow, so release 1.0 below stays the last release.
 
-Since route4, three flow changes address its misses. Each was tried on part of a run, and none has been through a
+Since route4, two flow changes address its misses. Each was tried on part of a run, and neither has been through a
 whole build:
 
 - The port net test_mode is buffered by the repair at global routing, with its case analysis lifted for that
   repair alone (8632d2e): on route4's clock tree the port then drives one buffer, with setup and hold after the
   stage's repair as before.
-- Tree nets that come out of a global route with guides below Metal5 are routed again on the clock layers
-  (93b904f): clock_center_net went from 1,039 um of Metal4 guides to TopMetal1 and Metal5, and after the first
-  detailed route of a trial every tree net was within its allowance below Metal5.
 - Signal nets that detailed routing takes up to TopMetal1 are routed again before fill with TopMetal1 closed
-  (321e1be): 4 such nets to 0 on route4's routed top, with no router marker (runs/top_floorplan2_tree_trial.rst,
-  which has the tree trial too).
+  (321e1be): 4 such nets to 0 on route4's routed top, with no router marker (runs/top_floorplan2_tree_trial.rst).
+
+A third change routed clock_center_net on TopMetal1 and Metal5 by making the tree nets anew at global routing
+(93b904f): the first route had given that net 1,039 um of Metal4 guides. Both route-stage trials with it crashed in
+the repair after detailed routing (signal 11 in the router's pin access update), and it is reverted (c20f398); the
+same trial record says what was found.
 
 Closed:
 
@@ -66,8 +67,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 - Electrical: 6 pins of the port net test_mode over the slew limit at slow in route4 (2.724 ns against
   2.507 ns). The repair at global routing buffers the port net since 8632d2e; not yet routed and signed off.
 - H-tree layers in route4: clock_center_net 889 um of Metal4, clock_up_node_net 1.7 um over its allowance, and
-  4 signal nets with 6 to 37 um of TopMetal1 wire. Addressed by 4f44e02, 93b904f and 321e1be; not yet measured on
-  a whole build.
+  4 signal nets with 6 to 37 um of TopMetal1 wire. The node nets are addressed by 4f44e02 and the signal nets by
+  321e1be, neither measured on a whole build; for clock_center_net the cause is known (its first global route) and
+  the fix is reverted.
 - Not run: the release run on this flow (`make signoff` once from an empty build and `signoff run --release` on
   the top), and the kit's extra DRC decks and the stricter antenna deck on its GDS.
 
@@ -93,12 +95,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 markers on both GDS files | route4 |
 | Flat timing, both levels | met with extracted parasitics | FLAT TIMING PASS | route4 |
 | Electrical | slew, capacitance and fanout limits | 6 pins over the slew limit at slow on the port net test_mode (2.724 ns against 2.507); the port net is buffered at global routing since 8632d2e, not yet routed | route4 |
-| H-tree on Metal5 and TopMetal1 | tree nets within their allowance below Metal5 | 2 of 41 nets over (clock_center_net 889 um of Metal4); 4 signal nets with TopMetal1 wire. With 93b904f and 321e1be: 39 of 39 within after the first detailed route, and 0 signal nets on TopMetal1 after the fill stage's step (trials on route4's databases) | route4, tree_trial |
+| H-tree on Metal5 and TopMetal1 | tree nets within their allowance below Metal5 | 2 of 41 nets over (clock_center_net 889 um of Metal4); 4 signal nets with TopMetal1 wire, 0 after the fill stage's step of 321e1be (trial on route4's routed top) | route4, tree_trial |
 | Scan shift | every chain | wfe_lane 4 x 758 flops, wfe 4 chains through both levels (SCAN SHIFT PASS) | route4 |
 | Reset, four-state | no control output unknown after reset | no output unknown, none active in reset (RTL, Icarus; TOP RESET PASS) | route4 |
 
 "route4" is runs/top_floorplan2_route4.rst (flow files of commit 86b60be, a build from an empty folder),
-"tree_trial" is runs/top_floorplan2_tree_trial.rst (commits 93b904f and 321e1be on route4's databases),
+"tree_trial" is runs/top_floorplan2_tree_trial.rst (trials on route4's databases),
 "floorplan2" is runs/top_floorplan2.rst (commit c7be912) and "release" is runs/release.rst (commit c78cf3b). The
 same figures for the earlier routes are in runs/runs.rst.
 
