@@ -144,3 +144,36 @@ Both crashed trials had the tree nets made anew at global routing, and the
 route stage of route4, without them, passed this point. The cause in the
 router was not found, and commit 93b904f is reverted, so clock_center_net's
 Metal4 stays open. The TopMetal1 step before fill does not depend on it.
+
+The flow as it now stands (8632d2e and 321e1be, without 93b904f) was run
+through the route stage on route4's clock tree as well (global routing 4
+threads, route stage 12). It passed the point where the two trials had
+crashed and ended the repair stage with:
+
+.. code-block:: text
+
+   == route eco: after repair and routing
+   worst slack max 0.025
+   worst slack min 0.036
+   max slew      u_wave/u_wave1/u_macro/A_DIN[44]   0.60  0.51  0.08 (MET)
+   max fanout    u_slots/fanout5467/X               8     16    -8 (VIOLATED)
+   max capacitance u_wave/east_host_data[23]$_DFFE_PP_/Q  0.60  0.61  -0.01 (VIOLATED)
+   [INFO ANT-0002] Found 6 net violations.
+   [INFO FLW-0957] signal TopMetal1: 2 nets routed again (u_wave/_0670_ net10832), 4805 obstructions
+
+No slew is over, the test_mode net included. One fanout and one
+capacitance pin are over, and six nets still break the antenna rule after
+the repair stage's two antenna rounds (none did in route4). The fill
+stage's TopMetal1 step then routed the two nets again:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0958] signal TopMetal1: 0 nets left
+
+The layout figures' H-tree table on the filled top (``5_3_fillcell.odb``)
+gives no signal net on TopMetal1, and 3 of 41 tree nets over their
+allowance below Metal5: clock_center_net 932 um (60 um allowed), as
+expected without 93b904f, and the two node nets 16.7 and 4.1 um over. This
+trial ran on route4's clock tree, which came before the node buffers'
+sites of 4f44e02. Sign-off was not run on it.

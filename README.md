@@ -41,7 +41,8 @@ whole build:
   repair alone (8632d2e): on route4's clock tree the port then drives one buffer, with setup and hold after the
   stage's repair as before.
 - Signal nets that detailed routing takes up to TopMetal1 are routed again before fill with TopMetal1 closed
-  (321e1be): 4 such nets to 0 on route4's routed top, with no router marker (runs/top_floorplan2_tree_trial.rst).
+  (321e1be): 4 such nets to 0 on route4's routed top, with no router marker, and 2 to 0 in a route-stage trial of
+  the present flow on route4's clock tree, which also ended with no slew over (runs/top_floorplan2_tree_trial.rst).
 
 A third change routed clock_center_net on TopMetal1 and Metal5 by making the tree nets anew at global routing
 (93b904f): the first route had given that net 1,039 um of Metal4 guides. Both route-stage trials with it crashed in
