@@ -7,7 +7,10 @@ that review. A second review of the specification, once the ports and
 protocols were fixed, added rows S1 to S4. Rows T1 to T10 come from a
 review of the second top floorplan, its pin plan and its clock plan, by a
 reviewer who had no part in them and was given the requirements and the
-specification only. Every fix is in the Cerredo-WFE
+specification only. Rows E1 to E5 come from a review of the revision 2
+ECO plan by a reviewer who had no part in it and read it with the
+requirements, the released RTL, the flow and the run records, working the
+cases by hand. Every fix is in the Cerredo-WFE
 specification or the Cerredo-WFE interface. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the case.
 
@@ -266,3 +269,60 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        beside the tap of its side, with the balance's delay behind the gate)
        and derives the margins from it.
      - axi and slack checks of signoff
+   * - E1
+     - Rerouting only the changed nets on the released routed database had
+       already failed on this design. The router could not read back 57
+       unchanged nets (DRT-1010), rerouting those and every net with an
+       extended point gave about a million markers, and rerouting every
+       wire left setup at -3.50 ns. The router also moves neighbours and
+       clock trunks whatever FIXED says, and a [frozen] table without the
+       tree would not notice a moved tree net.
+     - high
+     - The changed nets are routed in a scratch session from the released
+       DEF with every unchanged net held as special wiring, and only their
+       wiring is spliced in. [frozen] keeps the clock tree and the
+       TopMetal1 and TopMetal2 layers.
+     - ``signoff run signoff/wfe_eco.toml`` (frozen, routing and the
+       nets_rerouted goal), runs/top_eco.rst
+   * - E2
+     - The nearest clock leaf already drives eight pins. 32 more flops make
+       40 loads, about 185 fF, a fanout miss and up to 0.39 ns of clock
+       slew on a buf_2 leaf. A gated leaf would load the bits only when its
+       slot is allocated, so they would go stale and equivalence would
+       fail. The reset leaves are full the same way.
+     - high
+     - The new flops get four leaf buffers of their own on an ungated net of
+       the control tap's tree, delayed to the branch mean, and reset leaves
+       of their own.
+     - electrical, clocks and equiv of ``signoff/wfe_eco.toml``, flat skew
+       and insertion on the ECO's database (runs/top_eco.rst)
+   * - E3
+     - With a snapshot of the latest update, a restart region's bit is 1 for
+       one frame only. The next update brings no flag, so the driver's
+       handler of the slot's DONE interrupt twelve frames later reads 0.
+       Only a held defer region would keep its bit.
+     - medium
+     - Bit s is sticky, set by any frame end that brings slot s's flag and
+       cleared when slot s is allocated.
+     - ``+test=collided``, COLLIDED read on the DONE interrupt of a restart
+       and of a merge region
+   * - E4
+     - A restart region whose pending frame goes void (an underrun) has
+       already claimed the active slot's pixels and written them back. A
+       skipped update would leave its bit at 0, and in the next frame no
+       pixel of the old slot is left to collide, so the cut waveform would
+       never be reported.
+     - medium
+     - A void frame's flags set the bits too.
+     - ``+test=collided``, underrun in a restart region's pending frame
+   * - E5
+     - Copying the changed registers' fan-in cones from a new synthesis
+       replaces the whole read mux (about 500 cells added and removed,
+       about 600 nets rerouted) for a change of about 110 cells, and every
+       swept cell fails [frozen] placement.
+     - medium
+     - The released netlist is patched at the D pins of ``read_data``,
+       ``read_error``, ``write_error`` and the ID bits, and equivalence is
+       proved against the new synthesis. The goals bound cells added and
+       nets rerouted (Cerredo-WFE specification, section Revision 2).
+     - equiv, cells_added and nets_rerouted of ``signoff/wfe_eco.toml``

@@ -12,6 +12,10 @@ that is seen at the ports and registers of ``wfe`` and of the partition
 ``wfe_lane``. How the engine is built, and the derivation of its numbers,
 are in the Cerredo-WFE specification.
 
+Two revisions of ``wfe`` exist. Revision 1 is release 1.1. Revision 2 adds
+the COLLIDED register and changes the ID, and is otherwise the same, with
+the same partition. Where the two differ, this document says so.
+
 Top-level ports
 ---------------
 
@@ -446,8 +450,8 @@ ignored.
    * - 0x000
      - ID
      - RO
-     - 0x57464501
-     - block identifier
+     - 0x57464502
+     - block identifier and revision (0x57464501 in revision 1)
    * - 0x004
      - CAPS
      - RO
@@ -533,6 +537,12 @@ ignored.
      - RO
      - 0
      - [31] valid, [4:0] slot of the last accepted submission
+   * - 0x074
+     - COLLIDED
+     - RO
+     - 0
+     - bit s set once slot s's region has collided (revision 2 only, see
+       Collision status)
    * - 0x100 + 4s
      - SLOT_STATE[s], s < NUM_SLOTS
      - RO
@@ -609,13 +619,66 @@ ignored.
      - length minus one
 
 A register write takes all 32 bits whatever ``s_axi_wstrb`` says. Reserved
-bits read 0, as do DONE, DONE_EN and BUSY bits of slots at or above
-NUM_SLOTS. A write to a read-only register is answered OKAY and ignored.
+bits read 0, as do DONE, DONE_EN, BUSY and COLLIDED bits of slots at or
+above NUM_SLOTS. A write to a read-only register is answered OKAY and ignored.
 A write of 0 or of more than 64 to MODE_LEN gets SLVERR and changes
 nothing. SLOT_STATE fields other than the state keep their values when a
 slot retires, until it is submitted again. Addresses that no register
 holds, SLOT_STATE of slots at or above NUM_SLOTS, and 0x1000 to 0x7FFF get
 SLVERR, and reads there return 0.
+
+Collision status
+----------------
+
+COLLIDED exists in revision 2. In revision 1, 0x074 is an unmapped
+address (SLVERR, reads return 0).
+
+Bit s of COLLIDED is set when a frame end brings back slot s's collision
+flag, that is, when in the frame just ended a pixel matched slot s's
+pending region while its owner was active (see Pixel rules, for every
+policy). The bit is sticky. It stays set while the slot goes on to ACTIVE,
+retires and becomes FREE, and it is cleared only when a submission
+allocates slot s. The host can therefore read it in its handler of the
+slot's DONE interrupt, or at any later time before it submits again. For
+example, a restart region that cut an active slot short in its pending
+frame still shows its bit when it retires twelve frames later.
+
+After each frame-end command the frame-end work collects one chain word per
+slot. In the clk cycle after the last word has been taken, the cycle in
+which the slot update is decided, every flag of that frame is ORed into
+COLLIDED at one clock edge. Slot states change one cycle later, and DONE
+one cycle after that, so when DONE shows a retirement, COLLIDED already
+holds the flags of the same frame end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - read served in the cycle in which the bits are set
+     - the value from before the set, every bit of it. A read never
+       returns part of a frame's flags.
+   * - a void frame (underrun, overflow or framing)
+     - the chain still runs at its end, and its flags set bits, although
+       no slot changes state. A restart region whose pending frame is void
+       has already claimed the active slot's pixels, so its bit is set
+       then.
+   * - allocation of slot s, its bit set
+     - bit s is 0 from the cycle after the allocation, before the SUBMIT
+       write is answered. A refused submission changes no bit.
+   * - allocation of slot s in the cycle in which the bits are set
+     - bit s is 0, since the allocation wins. Only a PENDING slot brings
+       back a flag, and a slot that is allocated is FREE, so the two never
+       meet on one bit in practice.
+   * - the engine stopped (STATUS.running low)
+     - no frame-end command, so no bit is set. Allocations still clear
+       bits. The frame end that starts the engine again collects no pixel
+       and sets no bit.
+   * - reset
+     - every bit is 0
+   * - write to COLLIDED
+     - OKAY, ignored
 
 Waveform memory
 ---------------
@@ -826,6 +889,12 @@ Where requests meet
      - the writeback comes first, given frames of at least 2,400 words
    * - DONE or a STATUS sticky bit set and cleared in the same cycle
      - set wins
+   * - COLLIDED bit set by a frame end and cleared by an allocation in the
+       same cycle (revision 2)
+     - the allocation wins (see Collision status)
+   * - read of COLLIDED and the frame end's set in the same cycle
+       (revision 2)
+     - the read returns the value from before the set
    * - geometry write and a frame-end command
      - a write applied strictly before the command's cycle is copied at
        it, a later one at the next command

@@ -1065,3 +1065,90 @@ spread, insertion delay, skew, hold-buffer area, clock slew, TopMetal2
 spacing, the scan shift simulation and the four-state reset simulation are
 the project's own scripts. The testbench's sustained workload prints
 ``FIGURE pixels_per_cycle``, which must be 4.0.
+
+Revision 2: collision status
+----------------------------
+
+Release 1.1 is revision 1. The host driver cannot see which regions
+collided, so it cannot tell a deferred region from one that is slow to
+become active, nor find the slots whose restart cut another slot's waveform
+short. Revision 2 adds that status, the COLLIDED register of the
+Cerredo-WFE interface (section Collision status), and reads 0x57464502 at
+ID. The partition is unchanged, because the flags already ride bit 31 of
+the chain word, and ``u_slots`` already holds them in ``collision`` once the
+chain has returned.
+
+In the RTL, ``u_slots`` passes three signals to ``u_regs``: the cycle in
+which the frame-end work decides the update (``collect_done``), the
+collected flags (``collision_flags``) and the one-hot allocation of a slot
+(``allocate_mask``, the enables of the entry clock gates). ``u_regs`` keeps
+``collided_bits``, sets it from the flags in the decide cycle and clears
+the allocated slot's bit, the allocation winning. The flags are stable from
+the chain's return to the update, so all bits change at one edge.
+
+Revision 2 is made as an ECO on the released top, so the release stays
+exactly as built. rtl/, tb/ and the flow scripts of release 1.1 are
+unchanged and ``make`` still builds the released database from them. The
+RTL and testbench changes are patches in eco/, which ``make eco-sources``
+applies to a copy in build/eco, and ``make eco-synth`` synthesizes that copy
+with the release's settings as the reference for equivalence. The ECO
+itself is a script on the released final database (flow/wfe_eco):
+
+- The netlist is patched at the D pins of the registers whose next state
+  changes. ``read_data`` gains an OR term for a read of 0x074,
+  ``read_error`` and ``write_error`` an AND term (0x074 was unmapped), and
+  the two ID bits that change a gate each. We do not copy the changed
+  registers' fan-in cones from the new synthesis, because ``read_data``'s
+  cone is the whole register read mux, about 500 cells.
+- The 32 new flops are scan flops spliced between two flops of one of the
+  top's chains that share an ungated clk net, so no lockup latch is needed
+  and that chain grows by 32.
+- Every existing clock leaf already drives eight pins, the kit's fanout
+  limit, and a gated leaf would miss the set. The new flops therefore get
+  four leaf buffers of their own on an ungated net of the control tap's
+  tree that has free fanout, with delay ahead of them up to the branch's
+  mean arrival, as the leaf balance does. The reset tree is full the same
+  way, so they get reset leaves of their own at the tree's depth.
+- Unchanged cells are locked, and the new cells are placed in the control
+  block, where fill cells make way for them.
+- The changed nets are routed in a scratch session from the released DEF,
+  with every unchanged net held as special wiring, and only their wiring is
+  spliced into the patched database. The router's incremental session on
+  the routed database cannot be used here, because it reroutes and moves
+  unchanged nets, the clock trunks among them.
+- Antenna, setup and hold repair touch only the changed nets, and fill and
+  the GDS follow as in the release.
+
+.. list-table:: ECO estimate, the basis of the goals in ``signoff/wfe_eco.toml``
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Part
+     - Cells added
+     - Nets rerouted
+   * - COLLIDED flops and their set and clear logic
+     - 32 + 64
+     - 100
+   * - read decode, ``read_data``, ``read_error``, ``write_error`` and ID
+       terms
+     - 40
+     - 80
+   * - existing nets that gain loads (flags, work state, allocations,
+       read address and state)
+     -
+     - 60
+   * - clock and reset leaves, their delay, the scan splice
+     - 12
+     - 15
+   * - hold buffers and diodes
+     - up to 50
+     - up to 50
+   * - total
+     - about 200, goal at most 250
+     - about 300, goal at most 400
+
+The ECO is judged by ``signoff/wfe_eco.toml``, which includes the locked
+top limits unchanged, names the patched RTL as the design and its
+synthesis as the reference, and keeps outline, pins, pin order, ports,
+placement, clock tree and the TopMetal1 and TopMetal2 layers frozen
+against the released database, except for the new cells.
