@@ -1,5 +1,5 @@
 # Flat timing of the top with its four partitions in OpenSTA, from each level's netlist and extracted parasitics
-FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_TIMING ?= $(BUILD)/flat_timing
 
 # Each level's netlist and parasitics come from the same signoff run. The flow's 6_final.v leaves out the
 # antenna diodes, which the extracted SPEF names, so their nets would be read only partly annotated.

@@ -1,6 +1,6 @@
 # Scan shift simulation through every chain of the final netlists, in Icarus with the kit's cell and SRAM models
 
-SCAN_SIM := $(BUILD)/scan_sim
+SCAN_SIM ?= $(BUILD)/scan_sim
 SCAN_SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_SIM_LANE_NETLIST ?= $(BUILD)/wfe_lane/results/ihp-sg13g2/wfe_lane/route/6_final.v
 SCAN_SIM_TOP_NETLIST ?= $(BUILD)/wfe/results/ihp-sg13g2/wfe/base/6_final.v

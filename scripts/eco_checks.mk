@@ -1,0 +1,30 @@
+# Sign-off and own checks of revision 2 (the collision status ECO), on the ECO's database and the patched RTL
+
+ECO_RESULTS = $(BUILD)/wfe/results/ihp-sg13g2/wfe/eco
+ECO_SIGNOFF = $(SIGNOFF_OUT)/wfe_eco
+
+.PHONY: signoff-eco reset-sim-eco scan-sim-eco flat-timing-eco layout-figures-eco tm2-spacing-eco
+
+signoff-eco:
+	signoff run signoff/wfe_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
+
+reset-sim-eco: eco-sources
+	$(MAKE) --no-print-directory reset-sim RESET_SIM=$(BUILD)/reset_sim_eco RESET_SIM_SOURCES=$(BUILD)/eco/rtl \
+	  RESET_SIM_BENCH=$(BUILD)/eco/tb/wfe_reset_tb.sv
+
+# The partition is unchanged, so only the top's chains are traced again
+scan-sim-eco:
+	$(MAKE) --no-print-directory scan-sim-top SCAN_SIM=$(BUILD)/scan_sim_eco SCAN_SIM_TOP_NETLIST=$(ECO_RESULTS)/6_final.v
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TIMING=$(BUILD)/flat_timing_eco \
+	  FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v FLAT_TOP_PARASITICS=$(ECO_SIGNOFF)/parasitics \
+	  FLAT_TOP_DEF=$(ECO_SIGNOFF)/layout/final.def
+
+layout-figures-eco:
+	$(MAKE) --no-print-directory layout-figures TOP_FINAL=$(ECO_RESULTS)/6_final \
+	  LAYOUT_FIGURES_OUT=$(BUILD)/layout_figures_eco
+
+tm2-spacing-eco:
+	$(MAKE) --no-print-directory tm2-spacing TOP_FINAL=$(ECO_RESULTS)/6_final \
+	  LAYOUT_FIGURES_OUT=$(BUILD)/layout_figures_eco
