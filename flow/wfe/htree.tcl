@@ -1,14 +1,15 @@
 # H-tree of the top on its own, from the placed database, and its clock arrivals at one corner
 
 set flow_dir [file dirname [info script]]
-set corner $::env(WFE_HTREE_CORNER)
+# Not 'corner': parasitics.tcl loops over the scenes with that name
+set htree_corner $::env(WFE_HTREE_CORNER)
 set input $::env(WFE_HTREE_INPUT)
 
 # One corner only
 # Every library of the corner is read, and no other: with several corners loaded the arrivals mix them.
-set libraries_key "[string toupper $corner]_LIB_FILES"
+set libraries_key "[string toupper $htree_corner]_LIB_FILES"
 if {![info exists ::env($libraries_key)]} {
-  utl::error FLW 940 "htree: no libraries for corner $corner ($libraries_key)"
+  utl::error FLW 940 "htree: no libraries for corner $htree_corner ($libraries_key)"
 }
 foreach library $::env($libraries_key) {
   if {![file exists $library]} {
@@ -20,7 +21,7 @@ if {![file exists $input]} {
   utl::error FLW 942 "htree: missing database $input"
 }
 read_db $input
-set ::wfe_single_corner $corner
+set ::wfe_single_corner $htree_corner
 source $::env(LAYER_PARASITICS_FILE)
 
 # Tree
@@ -106,7 +107,7 @@ if {[llength $tap_pins] < 4} {
   utl::error FLW 946 "htree: [llength $tap_pins] tap buffers in the database, expected 4 or more"
 }
 
-set lines [list "H-tree clock arrivals at the $corner corner" \
+set lines [list "H-tree clock arrivals at the $htree_corner corner" \
   "Rise edge of clk, propagated clocks, placement parasitics, database [file tail $input]" "" \
   [format "%-28s %10s %10s" pin "late (ns)" "early (ns)"]]
 set lane_late {}
@@ -171,7 +172,7 @@ set skew [expr {$latest - $earliest_late}]
 lappend lines "" [format "Top registers: %d clock pins, insertion %.3f ns late, %.3f ns early, skew %.3f ns (late)" \
   $count $latest $earliest $skew]
 lappend lines [format "corner %s: partition pins %.3f to %.3f ns late, spread %.3f ns late and %.3f ns early, top registers insertion %.3f ns, skew %.3f ns" \
-  $corner [tcl::mathfunc::min {*}$lane_late] [tcl::mathfunc::max {*}$lane_late] $late_spread $early_spread \
+  $htree_corner [tcl::mathfunc::min {*}$lane_late] [tcl::mathfunc::max {*}$lane_late] $late_spread $early_spread \
   $latest $skew]
 
 # The report appears only when complete, so that make sees a failed session as a missing report
