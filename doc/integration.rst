@@ -1,13 +1,14 @@
 Cerredo-WFE integration notes
 =============================
 
-``wfe`` is a hard block of 3339.36 x 2649.78 um with its clock, reset, AXI
+``wfe`` is a hard block of 3152.16 x 2649.78 um with its clock, reset, AXI
 clock phase and test pins at the south-west corner, the frame-buffer
 streams on the south edge, the source driver port on the north edge and
 AXI4-Lite and the interrupts on the west edge. It holds four placements of
 the hardened partition ``wfe_lane``. Its ports and registers are specified
 in the Cerredo-WFE interface. The figures in these notes come from the
-release run of runs/release.rst unless another run is named.
+release 1.1 run of runs/top_floorplan2_route6.rst (the release run) unless
+another run is named.
 
 Clock
 -----
@@ -17,10 +18,10 @@ corner, with a driver at least as strong as ``sg13g2_buf_8``. Every port
 budget counts from the block's mean register clock arrival, not from the
 pin, so the SoC must clock the flops of its DMA, panel-timing and AXI
 interfaces, and the flop that makes ``aclk_phase``, balanced to the arrival
-at the block's port registers. Flat timing of the release run measures it
-on the routed block with extracted parasitics:
+at the block's port registers. Flat timing measures it on the routed block
+with extracted parasitics, here in the release 1.0 run (runs/release.rst):
 
-.. list-table:: Clock arrival at the top's port registers, ns after the clock pin (mean, and range)
+.. list-table:: Clock arrival at the top's port registers in the release 1.0 run, ns after the clock pin (mean, and range)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -51,16 +52,16 @@ on the routed block with extracted parasitics:
 
 These are late arrivals with 5% OCV from ``make flat-timing``
 (``report_func_CORNER.txt``), and the last row is the mean that ``signoff``
-measures on the top. The port register skew that ``signoff``
-measures against the mean is 0.23 ns on clk and 0.05 ns on aclk at slow,
-within its 0.5 ns limit.
+measures on the top. In the release run, the port register skew that
+``signoff`` measures against the mean is 0.125 ns on clk and 0.015 ns on
+aclk at slow, within its 0.5 ns limit.
 
 ``aclk_phase`` is high in the clk cycle that ends on a rising edge of the
 60.15 MHz AXI clock and low in the next, without exception. The AXI master
 runs on that AXI clock. The phase is sampled by the AXI clock gate, whose
-clock pin the tree reaches 0.9 ns before the mean register arrival at slow
-(table above), so its hold margin is large and its setup side is the
-tighter one.
+clock pin the tree reached 0.9 ns before the mean register arrival at slow
+in the release 1.0 run (table above), so its hold margin is large and its
+setup side is the tighter one.
 
 Frame buffer and DMA
 --------------------
@@ -186,8 +187,8 @@ own input side.
      - 0 ns
 
 ``scan_en`` and ``rst_n`` each reach about 3,000 register pins and need
-about 0.4 ns of hold delay near the pins at the fast corner, so the top gets
-40% of the period on those two.
+about 0.4 ns of hold delay near the pins at the fast corner
+(runs/lane_route.rst), so the top gets 40% of the period on those two.
 
 Hop hold budget
 ~~~~~~~~~~~~~~~
@@ -224,10 +225,10 @@ counts on both unshared branches.
 
 Flat timing measures the partition's registers at its lane, chain and scan
 pins against the partition's mean register arrival, in every copy and at
-every corner. In runs/top_floorplan2.rst the farthest lies 0.053 ns from
-the mean, within the 0.10 ns that the budget assumes. The 0.16 ns that
-``signoff`` reports as the partition's port skew also counts the registers
-behind ``scan_en`` and ``rst_n``, which are not on hop paths.
+every corner. In the release run the farthest lies 0.053 ns from the mean,
+within the 0.10 ns that the budget assumes. The 0.156 ns that ``signoff``
+reports as the partition's port skew (runs/top_floorplan2.rst) also counts
+the registers behind ``scan_en`` and ``rst_n``, which are not on hop paths.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -242,28 +243,28 @@ Clock budget
      - Release run, fast
    * - trunk and H-tree, clock pin to partition pin
      - 1.8 ns
-     - 2.61 to 2.64 ns
-     - 1.19 to 1.21 ns
+     - 2.61 to 2.64 ns (runs/release.rst)
+     - 1.19 to 1.21 ns (runs/release.rst)
    * - partition tree, pin to register
      - 2.5 ns
-     - 1.35 ns (mean)
-     - 0.60 ns (mean)
+     - 1.335 ns (mean, runs/top_floorplan2.rst)
+     - 0.60 ns (mean, runs/release.rst)
    * - insertion delay, clock pin to any register or SRAM
      - 5.1 ns (limit)
-     - 4.32 ns
-     - 1.96 ns
+     - 4.43 ns
+     - 1.92 ns
    * - arrival window of the four partition pins
      - 0.15 ns (limit)
-     - 0.026 ns
-     - 0.020 ns
-   * - port registers from the partition's mean
+     - 0.0126 ns
+     - 0.0059 ns
+   * - hop registers from the partition's mean
      - 0.10 ns
-     - 0.16 ns
-     - 0.07 ns
+     - at most 0.053 ns
+     - at most 0.053 ns
    * - skew across the domain
      - 0.7 ns (limit)
-     - 1.48 ns (over)
-     - 0.70 ns
+     - 0.553 ns
+     - 0.250 ns
 
 IR drop
 ~~~~~~~
@@ -271,19 +272,21 @@ IR drop
 The specification's limit of 3% static drop per rail is shared between
 the levels, because their drops add. The partition is allowed 1.5% (18 mV
 at 1.20 V) from its TopMetal1 supply pins, and the top 1.5% from its
-TopMetal2 straps to those pins. In the release run the partition drops
-0.15% and the top 0.13% (``signoff`` ir, ideal supplies at the pins and
+TopMetal2 straps to those pins. The partition drops 0.13%
+(runs/top_floorplan2.rst), and in the release run the top drops 0.134% on
+VSS and 0.115% on VDD (``signoff`` ir, ideal supplies at the pins and
 straps).
 
 Margins in the four placements
 ------------------------------
 
 The partition is placed four times, mirrored, so each port group's
-boundary paths differ in length. Flat timing of the release run, with both
-levels' extracted parasitics, gives the worst slack of every port group in
-each placement. Setup in shift mode has 14 ns or more everywhere.
+boundary paths differ in length. Flat timing of the release 1.0 run
+(runs/release.rst), with both levels' extracted parasitics, gives the worst
+slack of every port group in each placement. Setup in shift mode has 14 ns
+or more everywhere.
 
-.. list-table:: Worst slack in ns: func setup at slow / func hold at slow / func hold at fast / shift hold at fast
+.. list-table:: Worst slack in ns, release 1.0 run: func setup at slow / func hold at slow / func hold at fast / shift hold at fast
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -332,7 +335,9 @@ A dash marks a check that no constrained path crosses in that mode: the
 functional mode times no setup through ``scan_in``, and shift holds
 ``rst_n``. Every group holds its budget in all four placements. The
 closest are the partition-to-top hops of ``lane_out`` (+0.16 ns hold at
-fast, at ``u_lane0``) and ``scan_out`` (+0.29 ns).
+fast, at ``u_lane0``) and ``scan_out`` (+0.29 ns). In the release run every
+group holds its budget in all four placements as well, and the closest is
+again ``lane_out`` at ``u_lane0``, with +0.149 ns of hold at fast.
 
 H-tree
 ------
@@ -346,23 +351,26 @@ corner (``taps_slow.rpt``, ``taps_typ.rpt``, ``taps_fast.rpt``), each from an
 OpenROAD session with only that corner's libraries loaded.
 
 The script finds every object by query. It takes the ``clk`` port and its
-net, the four ``wfe_lane`` instances and their clock pins, and the floorplan's
-channel and strip positions from ``flow/wfe/plan.tcl``, which computes them
-from the sizes it finds. Every other clock sink goes to one of four taps by
-its position against the quad. From these it builds a trunk of
-``sg13g2_buf_16`` buffers at most 500 um apart from the clock pin to the
-centre of the quad, and a symmetric tree down the vertical channel to a
-buffer beside each partition clock pin. Four taps (west, east, south and
-north) sit at the mean position of their sinks, each with a root of its
-own for its clock gates, and the AXI clock gate has its own root beside the
-west tap. The flow's tree builder then works only below the taps and gate
-roots, in clusters of eight with buffers every 100 um. Clock nets that span
-more than 300 um or drive more than eight loads are split, and the tap
-balance adds delay buffers until every branch's mean register arrival meets
-the partitions' at the slow corner. No non-default rule is applied, because
-the rule stalled global routing. The router holds the clock nets that clock
-no register pin directly (the trunk, the H-tree and the taps' inner levels)
-on Metal5 and TopMetal1.
+net, the four ``wfe_lane`` instances and their clock pins, and the
+floorplan's channel and strip positions from ``flow/wfe/plan.tcl``, which
+computes them from the sizes it finds. Every other clock sink goes to one of
+five taps by its position against the quad and the control block. From these
+it builds a trunk of ``sg13g2_buf_16`` buffers at most 500 um apart from the
+clock pin to the centre of the quad, and a symmetric tree up and down the
+vertical channel to a buffer beside each partition clock pin. Five taps
+(control block, west, east, south and north) sit at the mean position of
+their sinks. The clock gates of a side get a root of their own beside its
+tap, and the AXI clock gate gets another. The flow's tree builder then works
+only below the taps and gate roots, in clusters of eight with buffers every
+100 um. Clock nets that span more than 300 um or drive more than eight loads
+are split. The tap balance then works on mean register arrivals at the slow
+corner. Where a branch is later than the partitions (the south tap's, whose
+tree spans the die's width), it delays the partitions' branch on both halves
+alike, and it then adds delay buffers ahead of every other branch until its
+mean meets that target. No non-default rule is applied, because the rule
+stalled global routing. The router holds the clock nets that clock no
+register pin directly (the trunk, the H-tree and the taps' inner levels) on
+Metal5 and TopMetal1.
 
 After a floorplan change, rebuild the placed database with ``make
 top-detail-place`` and run ``make top-htree`` again. Positions follow from
@@ -370,7 +378,7 @@ the new floorplan, and no coordinate needs editing. The tree database is a
 preview of the flow's own clock tree stage, which runs the same scripts and
 then repairs timing. Its arrivals use placement parasitics.
 
-.. list-table:: Clock arrival from ``make top-htree`` (late, ns, placement parasitics)
+.. list-table:: Clock arrival from ``make top-htree`` in the release 1.0 run (late, ns, placement parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -410,7 +418,9 @@ then repairs timing. Its arrivals use placement parasitics.
 The taps differ because each feeds a tree of its own depth. The balance
 delays every branch to the partitions' mean register arrival, 3.84 ns at
 slow with these parasitics. Routed and extracted, the partition pins are at
-2.61 to 2.64 ns at slow (``make flat-timing``).
+2.61 to 2.64 ns at slow (``make flat-timing``). These are the figures of
+runs/release.rst, whose tree had no control tap. In the release run the
+spread of the four partition pins from ``make top-htree`` is 19 to 24 ps.
 
 Hand-off views
 --------------
