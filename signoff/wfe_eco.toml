@@ -43,7 +43,7 @@ sdc = ["constraints/wfe_shift.sdc"]
 start = "build/wfe/results/ihp-sg13g2/wfe/base/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_regs.collided_bits*", "eco_*"]
+except = ["u_regs*collided_bits*", "eco_*"]
 reason = "the 32 COLLIDED flops and the ECO's own cells (gates, clock and reset leaves, hold buffers, diodes) are new; every cell of release 1.1 stays where it is"
 
 # ECO size, from the estimate in doc/plan.rst

@@ -148,8 +148,11 @@ proc ::eco_route {names label} {
   unset -nocomplain ::eco_wire_tiles
   file delete $base.def
   set file [open $log]
-  regexp {route nets: detailed routing done \(([0-9]+) s\), ([0-9]+) markers} [read $file] - seconds markers
+  set found [regexp {route nets: detailed routing done \([0-9]+ s\), ([0-9]+) markers} [read $file] - markers]
   close $file
+  if {!$found} {
+    utl::error FLW 929 "eco route: no marker count in $log"
+  }
   utl::info FLW 926 "eco route: round $label, [llength $spliced] nets spliced, $markers router markers,\
     [expr {[clock seconds] - $start}] s"
   if {$markers == 0} {
@@ -439,7 +442,8 @@ proc ::eco_antennas {label} {
   }
   close $file
   if {$violating != [dict size $found] + [dict size $others]} {
-    utl::error FLW 937 "eco route: check_antennas found $violating nets, $report names      [expr {[dict size $found] + [dict size $others]}]"
+    utl::error FLW 937 "eco route: check_antennas found $violating nets, $report names\
+      [expr {[dict size $found] + [dict size $others]}]"
   }
   if {[dict size $others]} {
     utl::warn FLW 941 "eco route: [dict size $others] nets that the ECO did not route break an antenna rule\
@@ -488,7 +492,8 @@ proc ::eco_timing {label} {
 # session has the flow's SDC, not sign-off's, so it measures only what each cell adds: the endpoint's hold and
 # setup slack before and after, on the extracted parasitics of the last timing. A cell that leaves the endpoint
 # less than setup_margin of setup slack is taken out again and the next smaller one tried, and no endpoint gets
-# more than hold_cells. A delay cell adds about 0.25 ns of hold at fast and takes 0.65 ns of setup at slow.
+# more than hold_cells. On the partition, a sg13g2_dlygate4sd3_1 added about 0.25 ns of hold at fast and took
+# 0.65 ns of setup at slow.
 set ::eco_hold_margin 0.05
 set ::eco_setup_margin 0.3
 set ::eco_hold_cells 6
@@ -512,7 +517,7 @@ proc ::eco_repair_hold {targets label} {
   }
   set touched {}
   dict for {endpoint target} $targets {
-    lassign $target net_name load_pin hold setup
+    lassign $target - load_pin hold setup
     set endpoint_pin [get_pins -quiet $endpoint]
     if {$endpoint_pin eq ""} {
       set endpoint_pin [get_ports $endpoint]
