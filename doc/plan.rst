@@ -744,6 +744,11 @@ flops in each partition chain, the top's chains are 4,629 or 4,630 flops
 long. The reset synchronizer and the six partition and band reset
 registers stay plain ``sg13g2_dfrbpq`` flops.
 
+In revision 2 the 32 COLLIDED flops join chain 2 in the top's segment,
+between ``u_slots`` ``pending_mask[28]`` and ``slot_state[30]``, which are
+clocked from the control tap's tree like the new flops, so the chain grows
+by 32 flops and needs no new lockup latch.
+
 Power
 -----
 

@@ -230,3 +230,13 @@ overflow and DRC are not reached before routing, so those columns say so.
      - not run
      - 0 markers
      - not run
+   * - `top_eco_trial <top_eco_trial.rst>`_
+     - wfe revision 2 (ECO on release 1.1)
+     - eb56b42
+     - netlist patch and placement; route of the changed nets stopped at 491 markers
+     - +0.457 on the new paths (placement estimates)
+     - 0
+     - +0.145 on the new paths at fast (placement estimates)
+     - not run (detailed route only)
+     - 491 router markers when stopped
+     - release 1.1 plus 172 cells

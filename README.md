@@ -15,6 +15,11 @@ Runs are recorded in [runs/](runs/).
 
 ## Status
 
+Release 1.1 (revision 1) is the signed-off design. Revision 2, the collision status ECO (COLLIDED at 0x074, ID
+0x57464502; doc/plan.rst, section Revision 2), is specified, patched and verified in RTL, but its ECO on the
+released top does not route yet and it is not signed off (Revision 2 below). Release 1.1 stays the design for
+integration until it is.
+
 Both levels sign off. On the release run of this flow (runs/top_floorplan2_route6.rst: `make signoff` from an
 empty build, top of commit c0c65ca), `signoff run` gives SIGNOFF PASS for `wfe_lane` (29 checks) and, for `wfe`,
 passes every check at every mode and corner: setup +0.051 ns at slow, hold +0.032 ns at fast, electrical (slew,
@@ -77,6 +82,35 @@ commit c0c65ca),
 and "floorplan2" is runs/top_floorplan2.rst (commit c7be912). The same figures for the earlier routes are in
 runs/runs.rst.
 
+## Revision 2
+
+Revision 2 is made as an ECO on the released top, so that rtl/, tb/ and the flow scripts of release 1.1 build the
+released database unchanged. eco/rtl.patch and eco/tb.patch are applied to a copy in build/eco (`make
+eco-sources`), the copy is synthesized with the release's settings as the reference for equivalence (`make
+eco-synth`), and flow/wfe_eco/ patches the released final database: the netlist at the D pins of the changed
+registers, the 32 COLLIDED flops with their own clock and reset leaves and a splice into scan chain 2 (`make
+eco-patch`), then the changed nets routed in a scratch session with every unchanged net held as special wiring,
+spliced back, repaired, filled and streamed (`make eco-final`). `signoff/wfe_eco.toml` judges it, with the locked
+top limits, a [frozen] table against the released database and goals of at most 250 cells added and 400 nets
+rerouted. `make signoff` now builds it after release 1.1 and runs every own check on both revisions.
+
+Where it stands, at commit eb56b42 and the records after it:
+
+| Item | Result | Run |
+| --- | --- | --- |
+| Specification | doc/interface.rst (Collision status), doc/plan.rst (Revision 2, with the ECO estimate), review rows E1 to E5 | |
+| Bench on the patched RTL | 14 of 14 bench items, 11 runs including `+test=collided` (E3, E4, a read in the cycle the bits change, slot reuse, stop, reset, ID); pixels_per_cycle 4.0 | `signoff run signoff/wfe_eco.toml --only bench` |
+| Mutants on the patched RTL | 26 of 30 (86.7%), control 18 of 20 (90%); coverage 99.73% lines, 99.25% branches | `--only mutants`, `--only coverage` |
+| Netlist patch | 172 cells added (32 flops), 1,053 fill cells removed under them, 0 moved, 315 nets changed; chain 2 grows by 32 | runs/top_eco_trial.rst |
+| Route of the changed nets | not converged: stopped at 491 router markers (434 shorts, mostly Metal2) | runs/top_eco_trial.rst |
+| `signoff run` on wfe_eco | not run on a routed database | |
+
+Open: the route of the changed nets (its cause is not confirmed; runs/top_eco_trial.rst names the next step),
+and with it antenna, timing and fill of revision 2, `signoff run` and `--release` on wfe_eco, the own checks on
+its result and the revision 2 hand-off views. The bench treats the collision flags of the words in flight at an
+overflow as either value for 16 words, because the specification does not state them, and the case of an
+allocation and a set of one slot in the same cycle cannot be made to happen at the ports, so it is untested.
+
 ## Release 1.1
 
 Release 1.1 is commit d838020 with the records of the commits that follow it, which change no flow input. Its
@@ -112,12 +146,13 @@ link to a roomy folder first if you like; every result is rebuilt from the commi
 
 | command | what it does |
 | --- | --- |
-| `make -j4 test` | the CI checks, about 9 minutes: `signoff run --only lock,design,bench,mutants,coverage` at both levels, `wfe_lane` through global placement with its placement, constraint and floorplan checks, `signoff run --early` on both levels, and the four-state reset simulation |
-| `make signoff` | rebuilds the partition to GDS and its views, then the top to GDS while the partition's `signoff run` goes on beside it, then `signoff run` on the top (every check, mode and corner), the own scripts below, the H-tree target and the hand-off views; `build/signoff/summary.txt` lists each step, and the target fails if any step did. On 15 cores the partition took 22 minutes to GDS and views, and the top 2 hours 36 minutes from synthesis through the own steps (runs/top_floorplan2_route6.rst). |
+| `make -j4 test` | the CI checks, about 9 to 13 minutes: `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on revision 2's patched copy, `wfe_lane` through global placement with its placement, constraint and floorplan checks, `signoff run --early` on both levels, and the four-state reset simulation |
+| `make signoff` | rebuilds the partition to GDS and its views, then the release 1.1 top to GDS while the partition's `signoff run` goes on beside it, then revision 2 (`make eco`) while `signoff run` goes on for the top, then `signoff run` on revision 2, the own scripts below on both revisions, the H-tree target and the hand-off views; `build/signoff/summary.txt` lists each step, and the target fails if any step did. On 15 cores the partition took 22 minutes to GDS and views, and the top 2 hours 36 minutes from synthesis through the own steps (runs/top_floorplan2_route6.rst). |
 | `make lane-place`, `make lane-final`, `make lane-views` | the partition through global placement (CI), to GDS (variant `route`), and its LEF, per-corner Liberty views, latency and GDS for the top |
 | `make top-detail-place`, `make top-cts`, `make top-final` | the top through detailed placement, the clock tree, and GDS |
 | `make top-htree` | the H-tree script alone on the placed top: the tree's database and the clock arrivals per corner in `build/wfe/htree/` |
-| `make handoff-views` | GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins and the SDC of each mode at the slow and fast corners, for both levels, in `build/handoff/` with a manifest |
+| `make handoff-views` | GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins and the SDC of each mode at the slow and fast corners, for both levels, in `build/handoff/` with a manifest; the top's are revision 2's, from the ECO's database, and its LEF must equal release 1.1's |
+| `make eco` (`eco-sources`, `eco-synth`, `eco-patch`, `eco-final`), `make signoff-eco` and the `-eco` forms of the own checks | revision 2, above |
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus (RTL and the kit's models) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists (Icarus, kit models) |
 | `make flat-timing` | flat timing of both levels in OpenSTA with each level's extracted parasitics: per mode and corner the tap arrivals, insertion, skew, the worst paths of each group, every port group's margin in the four placements, the clock arrival at the top's port registers, and each partition's registers at its hop pins against its mean arrival (at most 0.10 ns off) |
