@@ -8,7 +8,10 @@ AXI4-Lite and the interrupts on the west edge. It holds four placements of
 the hardened partition ``wfe_lane``. Its ports and registers are specified
 in the Cerredo-WFE interface. The figures in these notes come from the
 release 1.1 run of runs/top_floorplan2_route6.rst (the release run) unless
-another run is named.
+another run is named. The port register arrivals, the split of the clock
+tree, the margins in the four placements and the ``make top-htree`` figures
+were read from a second ``make signoff`` of the release commit, which gave
+the same figures and is recorded in the same file.
 
 Clock
 -----
@@ -18,10 +21,10 @@ corner, with a driver at least as strong as ``sg13g2_buf_8``. Every port
 budget counts from the block's mean register clock arrival, not from the
 pin, so the SoC must clock the flops of its DMA, panel-timing and AXI
 interfaces, and the flop that makes ``aclk_phase``, balanced to the arrival
-at the block's port registers. Flat timing measures it on the routed block
-with extracted parasitics, here in the release 1.0 run (runs/release.rst):
+at the block's port registers. Flat timing of the release run measures it
+on the routed block with extracted parasitics:
 
-.. list-table:: Clock arrival at the top's port registers in the release 1.0 run, ns after the clock pin (mean, and range)
+.. list-table:: Clock arrival at the top's port registers in the release run, ns after the clock pin (mean, and range)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -30,25 +33,25 @@ with extracted parasitics, here in the release 1.0 run (runs/release.rst):
      - Typical
      - Fast
    * - south, ``fb_*`` (140 registers)
-     - 3.78 (3.76 to 3.80)
-     - 2.46 (2.44 to 2.47)
-     - 1.71 (1.70 to 1.72)
+     - 4.01 (3.97 to 4.04)
+     - 2.56 (2.53 to 2.60)
+     - 1.77 (1.75 to 1.80)
    * - north, ``src_*`` (10 registers)
-     - 3.83 (3.77 to 3.93)
-     - 2.48 (2.45 to 2.54)
-     - 1.73 (1.71 to 1.77)
+     - 4.02 (3.99 to 4.14)
+     - 2.57 (2.55 to 2.64)
+     - 1.77 (1.76 to 1.82)
    * - west, ``s_axi_*`` and ``irq_*`` on aclk (111 registers)
-     - 3.47 (3.44 to 3.53)
-     - 2.23 (2.20 to 2.28)
-     - 1.54 (1.50 to 1.58)
+     - 3.93 (3.92 to 3.95)
+     - 2.48 (2.47 to 2.49)
+     - 1.69 (1.68 to 1.70)
    * - ``aclk_phase``, at the AXI clock gate
-     - 2.62
-     - 1.69
-     - 1.16
+     - 1.19
+     - 0.76
+     - 0.53
    * - mean of every register on clk (the budget reference)
-     - 3.51
-     - 2.28
-     - 1.59
+     - 3.89
+     - 2.46
+     - 1.68
 
 These are late arrivals with 5% OCV from ``make flat-timing``
 (``report_func_CORNER.txt``), and the last row is the mean that ``signoff``
@@ -59,9 +62,9 @@ aclk at slow, within its 0.5 ns limit.
 ``aclk_phase`` is high in the clk cycle that ends on a rising edge of the
 60.15 MHz AXI clock and low in the next, without exception. The AXI master
 runs on that AXI clock. The phase is sampled by the AXI clock gate, whose
-clock pin the tree reached 0.9 ns before the mean register arrival at slow
-in the release 1.0 run (table above), so its hold margin is large and its
-setup side is the tighter one.
+clock pin the tree reaches 2.7 ns before the mean register arrival at slow
+(table above), so its hold margin is large and its setup side is the
+tighter one.
 
 Frame buffer and DMA
 --------------------
@@ -243,12 +246,12 @@ Clock budget
      - Release run, fast
    * - trunk and H-tree, clock pin to partition pin
      - 1.8 ns
-     - 2.61 to 2.64 ns (runs/release.rst)
-     - 1.19 to 1.21 ns (runs/release.rst)
+     - 2.98 to 2.99 ns
+     - 1.30 to 1.31 ns
    * - partition tree, pin to register
      - 2.5 ns
      - 1.335 ns (mean, runs/top_floorplan2.rst)
-     - 0.60 ns (mean, runs/release.rst)
+     - 0.591 ns (mean)
    * - insertion delay, clock pin to any register or SRAM
      - 5.1 ns (limit)
      - 4.43 ns
@@ -281,12 +284,11 @@ Margins in the four placements
 ------------------------------
 
 The partition is placed four times, mirrored, so each port group's
-boundary paths differ in length. Flat timing of the release 1.0 run
-(runs/release.rst), with both levels' extracted parasitics, gives the worst
-slack of every port group in each placement. Setup in shift mode has 14 ns
-or more everywhere.
+boundary paths differ in length. Flat timing of the release run, with both
+levels' extracted parasitics, gives the worst slack of every port group in
+each placement. Setup in shift mode has 15.5 ns or more everywhere.
 
-.. list-table:: Worst slack in ns, release 1.0 run: func setup at slow / func hold at slow / func hold at fast / shift hold at fast
+.. list-table:: Worst slack in ns, release run: func setup at slow / func hold at slow / func hold at fast / shift hold at fast
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -296,48 +298,46 @@ or more everywhere.
      - u_lane2 (MX)
      - u_lane3 (R180)
    * - lane_in
-     - +3.88 / +2.29 / +0.90 / +0.90
-     - +3.82 / +2.23 / +0.87 / +0.87
-     - +3.65 / +2.35 / +0.89 / +0.89
-     - +4.12 / +2.35 / +0.90 / +0.90
+     - +3.96 / +2.00 / +0.77 / +0.77
+     - +3.53 / +2.10 / +0.82 / +0.82
+     - +3.34 / +2.78 / +1.13 / +1.13
+     - +3.56 / +2.75 / +1.08 / +1.08
    * - lane_out
-     - +6.79 / +0.46 / +0.16 / +0.16
-     - +6.01 / +0.66 / +0.23 / +0.23
-     - +6.82 / +0.58 / +0.24 / +0.24
-     - +6.85 / +0.56 / +0.23 / +0.23
+     - +6.47 / +0.48 / +0.15 / +0.15
+     - +5.95 / +0.51 / +0.17 / +0.17
+     - +6.94 / +0.42 / +0.19 / +0.19
+     - +6.97 / +0.37 / +0.17 / +0.17
    * - chain_in
-     - +3.59 / +3.38 / +1.19 / +1.19
-     - +3.44 / +2.67 / +1.05 / +1.05
-     - +2.86 / +3.33 / +1.23 / +1.23
-     - +4.22 / +2.55 / +0.98 / +0.98
+     - +3.83 / +3.08 / +1.12 / +1.12
+     - +3.06 / +2.79 / +1.09 / +1.09
+     - +3.13 / +2.90 / +1.13 / +1.13
+     - +4.04 / +2.43 / +0.95 / +0.95
    * - chain_out
-     - +3.44 / +2.67 / +1.05 / +1.05
-     - +4.22 / +2.55 / +0.98 / +0.98
-     - +3.79 / +1.78 / +0.73 / +0.73
-     - +2.86 / +3.33 / +1.23 / +1.23
+     - +3.06 / +2.79 / +1.09 / +1.09
+     - +4.04 / +2.43 / +0.95 / +0.95
+     - +4.12 / +1.51 / +0.58 / +0.58
+     - +3.13 / +2.90 / +1.13 / +1.13
    * - scan_in
-     - -- / +2.49 / +0.93 / +0.93
-     - -- / +6.45 / +5.00 / +20.84
-     - -- / +6.48 / +4.97 / +20.82
-     - -- / +7.45 / +5.59 / +21.43
+     - -- / +2.48 / +0.87 / +0.87
+     - -- / +6.17 / +4.90 / +20.75
+     - -- / +6.63 / +5.02 / +20.87
+     - -- / +6.95 / +5.20 / +21.04
    * - scan_out
-     - +2.20 / +0.88 / +0.29 / +0.29
-     - +2.10 / +0.96 / +0.31 / +0.31
-     - +2.20 / +0.98 / +0.37 / +0.37
-     - +2.20 / +0.97 / +0.35 / +0.35
+     - +1.68 / +0.82 / +0.27 / +0.27
+     - +1.45 / +0.94 / +0.30 / +0.30
+     - +2.14 / +0.74 / +0.28 / +0.28
+     - +2.13 / +0.74 / +0.28 / +0.28
    * - reset
-     - +3.50 / +2.20 / +0.82 / --
-     - +3.66 / +2.06 / +0.77 / --
-     - +3.65 / +2.19 / +0.78 / --
-     - +3.59 / +2.23 / +0.81 / --
+     - +3.21 / +2.26 / +0.84 / --
+     - +2.98 / +2.46 / +0.93 / --
+     - +2.96 / +2.77 / +1.00 / --
+     - +2.98 / +2.75 / +1.01 / --
 
 A dash marks a check that no constrained path crosses in that mode: the
 functional mode times no setup through ``scan_in``, and shift holds
 ``rst_n``. Every group holds its budget in all four placements. The
-closest are the partition-to-top hops of ``lane_out`` (+0.16 ns hold at
-fast, at ``u_lane0``) and ``scan_out`` (+0.29 ns). In the release run every
-group holds its budget in all four placements as well, and the closest is
-again ``lane_out`` at ``u_lane0``, with +0.149 ns of hold at fast.
+closest are the partition-to-top hops of ``lane_out`` (+0.149 ns hold at
+fast, at ``u_lane0``) and ``scan_out`` (+0.27 ns).
 
 H-tree
 ------
@@ -378,7 +378,7 @@ the new floorplan, and no coordinate needs editing. The tree database is a
 preview of the flow's own clock tree stage, which runs the same scripts and
 then repairs timing. Its arrivals use placement parasitics.
 
-.. list-table:: Clock arrival from ``make top-htree`` in the release 1.0 run (late, ns, placement parasitics)
+.. list-table:: Clock arrival from ``make top-htree`` in the release run (late, ns, placement parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -387,40 +387,43 @@ then repairs timing. Its arrivals use placement parasitics.
      - Typical
      - Fast
    * - ``u_lane0/clk`` to ``u_lane3/clk``
-     - 2.624 to 2.653
-     - 1.897 to 1.927
-     - 1.469 to 1.500
+     - 3.026 to 3.044
+     - 2.086 to 2.107
+     - 1.530 to 1.555
    * - spread of the four partition pins
-     - 0.028
-     - 0.030
-     - 0.031
+     - 0.019
+     - 0.021
+     - 0.024
+   * - control tap, control gate root
+     - 2.967, 3.029
+     - 1.995, 2.023
+     - 1.440, 1.446
    * - west tap, west gate root
-     - 1.813, 1.889
-     - 1.385, 1.425
-     - 1.125, 1.144
+     - 2.854, 3.081
+     - 1.994, 2.139
+     - 1.481, 1.582
    * - south tap
-     - 2.340
-     - 1.749
-     - 1.394
+     - 2.200
+     - 1.594
+     - 1.217
    * - east tap, east gate root
-     - 2.867, 2.763
-     - 2.081, 2.018
-     - 1.621, 1.579
+     - 3.258, 3.172
+     - 2.247, 2.195
+     - 1.654, 1.618
    * - north tap
-     - 3.336
-     - 2.342
-     - 1.774
+     - 3.848
+     - 2.590
+     - 1.865
    * - AXI gate root
-     - 2.903
-     - 2.108
-     - 1.648
+     - 1.565
+     - 1.149
+     - 0.890
 
 The taps differ because each feeds a tree of its own depth. The balance
-delays every branch to the partitions' mean register arrival, 3.84 ns at
-slow with these parasitics. Routed and extracted, the partition pins are at
-2.61 to 2.64 ns at slow (``make flat-timing``). These are the figures of
-runs/release.rst, whose tree had no control tap. In the release run the
-spread of the four partition pins from ``make top-htree`` is 19 to 24 ps.
+delays every branch to the partitions' mean register arrival, 4.20 ns at
+slow with these parasitics, once it has delayed the partitions' branch to
+meet the south tap's. Routed and extracted, the partition pins are at 2.98
+to 2.99 ns at slow (``make flat-timing``).
 
 Hand-off views
 --------------

@@ -219,3 +219,177 @@ On the release GDS (``6_final.gds`` of the second run):
      - 0 markers each (45, 24, 25 and 7 minutes)
    * - extra0 and extra4
      - not finished: both were stopped at the 40-minute limit set for this session (2 threads each, deep mode); on the GDS of runs/top_route2.rst they took 2 h 10 min and 2 h 50 min flat with no marker (runs/extra_decks.rst)
+
+Made again from the release commit
+----------------------------------
+
+``make signoff`` ran once more from an empty ``build/`` in a fresh clone of
+commit d3665e6, which holds the release with the records above and with the
+pending rows removed. The clone was placed beside the project's folder,
+where ``signoff`` finds the locked limits, and lock passed at both levels.
+The run started at 03:20 and ended at 07:51. The clone was pulled forward to
+eb56b42 at 07:32, while the flat-timing step ran. Every step up to flat
+timing had started from d3665e6. The layout-figures, tm2-spacing and
+top-htree steps ran after the pull, on scripts that the pulled commits
+leave as they were, apart from ``flow/wfe/htree.tcl``, where a1e2024
+changes only the corner names in its reports. Its
+``build/signoff/summary.txt``:
+
+.. code-block:: text
+
+   signoff-lane: pass (SIGNOFF PASS wfe_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults)
+   signoff-top: pass (SIGNOFF PASS wfe: 31 passed; not applicable: frozen, rebuilt, faults)
+   reset-sim: pass (grep -q '^TOP RESET PASS' /work/rel/build/reset_sim/run.log)
+   scan-sim: pass (grep -q '^SCAN SHIFT PASS wfe$' /work/rel/build/scan_sim/wfe/scan_shift.log)
+   flat-timing: pass (FLAT TIMING PASS)
+   layout-figures: pass (LAYOUT FIGURES PASS)
+   tm2-spacing: pass (TM2 SPACING PASS)
+   top-htree: pass (top-htree: partition pin spread (late) slow 0.019 ns, typ 0.021 ns, fast 0.024 ns)
+   handoff-views: FAIL (make[1]: *** [scripts/handoff.mk:84: handoff-top] Error 1)
+
+The hand-off step failed because the pulled rules write revision 2's views
+and stopped on its missing database (``handoff: missing input
+build/wfe/results/ihp-sg13g2/wfe/eco/6_final.odb``). The release run's
+views came from the release rules (handoff-views passed above), and this
+run did not write them again.
+
+Every figure of the release run came out the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Made again
+   * - wfe sign-off
+     - SIGNOFF PASS, 29 passed (``--record``), 30 (``--release``), lock not applicable
+     - SIGNOFF PASS, 31 passed, lock passed
+   * - wfe_lane sign-off
+     - SIGNOFF PASS, 29 passed, lock not applicable
+     - SIGNOFF PASS, 30 passed, lock passed
+   * - Setup at slow, hold at fast (wfe sign-off)
+     - +0.0508 ns, +0.0320 ns
+     - +0.0508 ns, +0.0320 ns
+   * - Wire, power (wfe)
+     - 5.2265 m, 124.07 mW
+     - 5.2265 m, 124.07 mW
+   * - Port register skew at slow, clk / aclk
+     - 0.125 / 0.015 ns
+     - 0.125 / 0.015 ns
+   * - Flat timing: setup at slow, hold at fast
+     - +0.0508 ns, +0.0320 ns
+     - +0.0508 ns, +0.0320 ns
+   * - Insertion delay, slow / fast
+     - 4.426 / 1.920 ns
+     - 4.426 / 1.920 ns
+   * - Skew, slow / typical / fast
+     - 0.553 / 0.349 / 0.250 ns
+     - 0.553 / 0.349 / 0.250 ns
+   * - Tap spread, slow / fast
+     - 12.6 / 5.9 ps
+     - 12.6 / 5.9 ps
+   * - Hop registers from their partition's mean
+     - at most 0.053 ns
+     - at most 0.053 ns
+   * - Worst partition-to-top hold at fast
+     - +0.149 ns (u_lane0 lane_out)
+     - +0.149 ns (u_lane0 lane_out)
+   * - top-htree, partition pin spread
+     - 19 to 24 ps
+     - 19 to 24 ps
+
+The partition's own sign-off gives setup +0.0480 ns, hold +0.0518 ns,
+780,397 um of wire and 14.93 mW.
+
+The integration notes take the figures below from this build. Arrivals are
+late, with 5% OCV, in ns after the clock pin, from
+``build/flat_timing/report_func_CORNER.txt``. The mean register arrival on
+clk is the top's sign-off figure (``clock_arrival_clk_func_CORNER_ns`` in
+its report.json), and the partition tree is the partition's mean register
+arrival after its clock pin, from its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - south port registers (140), mean (range)
+     - 4.0051 (3.9720 to 4.0434)
+     - 2.5571 (2.5332 to 2.5954)
+     - 1.7681 (1.7497 to 1.8048)
+   * - north port registers (10)
+     - 4.0241 (3.9929 to 4.1410)
+     - 2.5670 (2.5470 to 2.6391)
+     - 1.7731 (1.7595 to 1.8199)
+   * - west port registers on aclk (111)
+     - 3.9343 (3.9204 to 3.9504)
+     - 2.4760 (2.4653 to 2.4876)
+     - 1.6873 (1.6781 to 1.6963)
+   * - AXI clock gate, which samples ``aclk_phase``
+     - 1.1898
+     - 0.7615
+     - 0.5262
+   * - mean register arrival on clk (sign-off)
+     - 3.8927
+     - 2.4645
+     - 1.6838
+   * - partition clock taps, trunk and H-tree
+     - 2.9789 to 2.9915
+     - 1.8952 to 1.9038
+     - 1.3037 to 1.3096
+   * - partition tree, mean register arrival after its pin
+     - 1.3348
+     - 0.8585
+     - 0.5913
+
+Every port group meets setup and hold in all four placements, in both modes
+and at every corner. The closest are ``lane_out`` at ``u_lane0`` (+0.149 ns
+of hold at fast) and ``scan_out`` at ``u_lane0`` (+0.271 ns), and setup in
+shift mode has 15.50 ns or more. doc/integration.rst gives the table, from
+the port group part of the func slow, func fast and shift fast reports.
+
+``make top-htree`` on the build's placed database gave these arrivals
+(late, ns, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``u_lane0/clk`` to ``u_lane3/clk``
+     - 3.026 to 3.044
+     - 2.086 to 2.107
+     - 1.530 to 1.555
+   * - control tap, control gate root
+     - 2.967, 3.029
+     - 1.995, 2.023
+     - 1.440, 1.446
+   * - west tap, west gate root
+     - 2.854, 3.081
+     - 1.994, 2.139
+     - 1.481, 1.582
+   * - south tap
+     - 2.200
+     - 1.594
+     - 1.217
+   * - east tap, east gate root
+     - 3.258, 3.172
+     - 2.247, 2.195
+     - 1.654, 1.618
+   * - north tap
+     - 3.848
+     - 2.590
+     - 1.865
+   * - AXI gate root
+     - 1.565
+     - 1.149
+     - 0.890
+
+Its tap balance found the partitions' registers at 3.480 ns and the south
+tap's branch at 4.206 ns at slow. It delayed the partitions' branch by 7
+buffers on each half, to 4.203 ns, and brought every other branch to
+between 4.146 and 4.238 ns.
