@@ -125,7 +125,9 @@ stale pending rows. With those rows removed (ce9e565, bda0543), `signoff run --r
 
 The release ran in a clone outside the project's usual folder, where `signoff` found no locked limits to compare
 (lock not applicable); in the project's folder `signoff run --only lock` passes for both levels at this
-commit. `signoff run --release` leaves
+commit. `make signoff` from an empty build in a fresh clone of d3665e6 beside the project's folder, where the lock
+is compared, reproduced every figure of that run with SIGNOFF PASS for `wfe` (31 checks, lock included) and
+`wfe_lane` (30) (runs/top_floorplan2_route6.rst, section Made again from the release commit). `signoff run --release` leaves
 the kit's extra DRC rules out at this size; four of their six parts found no marker on the release GDS, and the
 other two did not finish (Status). The hand-off views, the H-tree target and the flat timing reports in `build/`
 come from that run, and `make signoff` rebuilds them from a checkout of the release.
