@@ -314,6 +314,60 @@ proc place_near {inst} {
   }
 }
 
+# New cells clear of the release's wires
+# The release's router ran other nets' Metal2, and now and then a Metal1 patch, over fill cells. The route stage
+# holds every unchanged net as it is, so a new cell under another net's Metal1 would short, and a pin under
+# other nets' Metal2 has no access: on a trial that left the new cells on the sites that legalization gave them,
+# 117 of 172 had such a pin, and the route of the changed nets stood at 491 markers (434 Metal2 shorts) when
+# stopped. So each new cell that ::eco_site_clear (sites.tcl) does not find clear moves to the nearest clear
+# free site in the control block, before the clock leaves are balanced. Nets whose pins have changed lose their
+# wires at the end and are left out of the index; the nets that change later (the leaves' source nets) are in
+# it, which only makes the rule stricter.
+source [file join [file dirname [info script]] route_wire.tcl]
+set ::eco_reach 150.0
+source [file join [file dirname [info script]] sites.tcl]
+# Centre of a cell in database units
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clear_of_wires {cells} {
+  set block [ord::get_db_block]
+  set ::eco_wire_skip {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists ::pins_before($name)] || $::pins_before($name) ne [net_pins $net]} {
+      dict set ::eco_wire_skip $name 1
+    }
+  }
+  set ::eco_bounds [lmap box [[$::control getRegion] getBoundaries] {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set start [clock seconds]
+  ::eco_index_rows
+  ::eco_index_wires
+  set moved {}
+  foreach inst $cells {
+    if {[::eco_site_clear $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [centre $inst] centre_x centre_y
+    ::eco_place $inst $centre_x $centre_y
+    lassign [$inst getLocation] new_x new_y
+    lappend moved [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  }
+  if {[llength $::eco_fillers_removed]} {
+    utl::error FLW 730 "eco: a clear site outside the control block's free sites took fill cells\
+      ([lrange $::eco_fillers_removed 0 4])"
+  }
+  set mean [expr {[llength $moved] ? [::tcl::mathop::+ {*}$moved] / [llength $moved] : 0.0}]
+  utl::info FLW 731 [format "eco: %d of %d new cells moved to sites clear of the release's wires, %.1f um on average,\
+    %.1f um at most (%d s)" [llength $moved] [llength $cells] $mean \
+    [expr {[llength $moved] ? [tcl::mathfunc::max {*}$moved] : 0.0}] [expr {[clock seconds] - $start}]]
+  unset ::eco_wire_tiles
+}
+
 proc legalize {cells} {
   set block [ord::get_db_block]
   set moving {}
@@ -347,6 +401,7 @@ proc legalize {cells} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  clear_of_wires $cells
 
   # New cells by row, for the fill's return
   set rows {}
@@ -394,10 +449,6 @@ legalize $::eco_cells
 set logic_count [llength $::eco_cells]
 
 # Groups of eight flops for the leaves, split at the middle of the wider side
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 proc split_flops {insts} {
   if {[llength $insts] <= 8} {
     return [list $insts]
@@ -659,6 +710,18 @@ foreach group $groups index {0 1 2 3} {
   leaf sg13g2_buf_2 eco_scan_enable_$index $enable_nets $group SCE
 }
 legalize [lrange $::eco_cells $logic_count end]
+
+# The leaves' balance again, now that legalization has placed the leaves, their delay buffers and the flops on
+# clear sites: each group of flops must still reach the tree's mean arrival within the balance's 0.04 ns
+estimate_parasitics -placement
+foreach group $groups index {0 1 2 3} {
+  set at [mean_arrival [lmap flop $group {$flop findITerm CLK}]]
+  utl::info FLW 732 [format "eco: clock leaf %d placed, flops at %.3f ns against the mean %.3f ns (slow)" $index $at $target]
+  if {$at < $target - 0.04} {
+    utl::error FLW 733 [format "eco: clock leaf %d's flops arrive at %.3f ns once placed, over 0.04 ns before the\
+      tree's mean %.3f ns" $index $at $target]
+  }
+}
 
 # Scan splice
 # The new flops join a chain between two of its flops that are both clocked from the control tap's tree, so

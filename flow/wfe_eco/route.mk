@@ -15,7 +15,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 
 # Routing rounds, antenna and hold repair, fill, and the comparison with the release
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/1_patched.odb $(ECO_RESULTS)/changed_nets.txt $(ECO_RELEASE_ODB) \
-  $(wildcard $(ECO_ROUTE_DIR)/route*)
+  $(wildcard $(ECO_ROUTE_DIR)/route*) $(ECO_ROUTE_DIR)/sites.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROUTE_DIR)/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  ECO_MODES="$(ECO_MODES)" ECO_RELEASE_ODB=$(ECO_RELEASE_ODB)
 

@@ -29,8 +29,25 @@ if {![llength $changed]} {
 }
 utl::info FLW 923 "eco route: [llength $changed] changed nets"
 
-# Every net that this script routes, for the comparison with the release at the end
+# Every net that this script routes, for the comparison with the release at the end, and the unchanged ones
+# among them (released nets, see ::eco_route)
 set ::routed [dict create]
+set ::released_routed [dict create]
+close [open $::env(REPORTS_DIR)/eco_released_nets.txt w]
+
+# Whether a net belongs to the clock network: the H-tree (clock_*), the tree builder's nets (clknet_*), the ECO's
+# clock leaves (eco_clock_*), or any net with a clock pin on it
+proc ::eco_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK" || [regexp {^(clock_|clknet_|eco_clock_)} [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Splice of a routing round's wires, as route_nets.tcl writes them with ::eco_wire_lines. Each wire is decoded
 # again afterwards and must give the same lines.
@@ -139,6 +156,10 @@ proc ::eco_route {names label} {
   set ::env(ECO_ROUTE_NETS) $base.nets
   set ::env(ECO_ROUTE_WIRES) $base.wires
   set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/eco_route_${label}_drc.rpt
+  # A round's first attempt stops at 20 of the router's rounds, and one that goes again gets the release's 64:
+  # with held nets, the markers that stood at the 12th round on a trial of the patched top stood at the 20th too
+  # (35, about two minutes a round), so the full 64 would only delay the second attempt.
+  set ::env(ECO_ROUTE_ITERATIONS) [expr {[string match *_again $label] ? 64 : 20}]
   set log $::env(LOG_DIR)/eco_route_$label.log
   if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
         [file join $::eco_dir route_nets.tcl] >& $log} message]} {
@@ -158,20 +179,44 @@ proc ::eco_route {names label} {
   if {$markers == 0} {
     return
   }
-  # A marker against a held net that the ECO routed before: the round goes once more with that net too
+  # Markers against held nets: the round goes once more with those nets too. An unchanged net among them (a
+  # released net) loses its released wiring, so it is named here and in eco_released_nets.txt, and sign-off
+  # counts it under nets_rerouted. The clock network's nets are never taken: a marker against one stops the
+  # stage. On a trial of the patched top whose new cells had been moved clear of held wiring after the patch,
+  # 35 markers (Metal2 shorts between changed and held nets at pin landings) stood after 20 rounds, and none
+  # once 17 released nets beside them were routed again.
+  set block [ord::get_db_block]
   set file [open $::env(ECO_ROUTE_DRC)]
   set others {}
+  set released {}
+  set clock {}
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {[dict exists $::routed $name] && $name ni $names} {
-      dict set others $name 1
+    set net [$block findNet $name]
+    if {$name in $names || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[::eco_clock_net $net]} {
+      dict set clock $name 1
+      continue
+    }
+    dict set others $name 1
+    if {![dict exists $::routed $name]} {
+      dict set released $name 1
     }
   }
   close $file
-  if {[string match *_again $label] || ![dict size $others]} {
-    utl::error FLW 927 "eco route: round $label left $markers router markers ($::env(ECO_ROUTE_DRC))"
+  if {[string match *_again $label] || ![dict size $others] || [dict size $clock]} {
+    utl::error FLW 927 "eco route: round $label left $markers router markers ($::env(ECO_ROUTE_DRC)), beside\
+      [dict size $clock] held nets of the clock network ([lrange [dict keys $clock] 0 4])"
   }
-  utl::warn FLW 928 "eco route: round $label left $markers router markers beside [dict size $others] held ECO\
-    nets ([lrange [dict keys $others] 0 4]), which are routed again with it"
+  utl::warn FLW 928 "eco route: round $label left $markers router markers beside [dict size $others] held nets,\
+    [dict size $released] of them released ([lrange [dict keys $released] 0 9]), which are routed again with it"
+  set file [open $::env(REPORTS_DIR)/eco_released_nets.txt a]
+  foreach name [dict keys $released] {
+    puts $file $name
+    dict set ::released_routed $name 1
+  }
+  close $file
   ::eco_route [concat $names [dict keys $others]] ${label}_again
 }
 
@@ -208,215 +253,9 @@ proc ::eco_neighbours {names reach} {
   return $found
 }
 
-# Free sites
-# New cells (diodes and delay cells) go to the nearest free site, where only filler cells stand, and nothing
-# else moves: the fillers there are removed, and the fill step at the end fills what is left. Each row's cells
-# are indexed once, fillers apart, with the hard placement blockages.
-proc ::eco_index_rows {} {
-  set block [ord::get_db_block]
-  set ::eco_rows {}
-  set ::eco_row_cells {}
-  set ::eco_rows_at {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set id [llength $::eco_rows]
-    lappend ::eco_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
-    dict lappend ::eco_rows_at [$box yMin] $id
-    dict set ::eco_row_cells $id {}
-  }
-  set ::eco_row_height [expr {[lindex $::eco_rows 0 3] - [lindex $::eco_rows 0 1]}]
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-      continue
-    }
-    ::eco_index_box [$inst getBBox] [expr {[[$inst getMaster] getName] in $::env(FILL_CELLS) ? [$inst getName] : ""}]
-  }
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      ::eco_index_box [$blockage getBBox] ""
-    }
-  }
-}
-
-# A box in the rows that it covers; filler names the filler cell, or is empty for any other obstacle
-proc ::eco_index_box {box filler} {
-  set y [expr {[lindex $::eco_rows 0 1] + (([$box yMin] - [lindex $::eco_rows 0 1]) / $::eco_row_height) * $::eco_row_height}]
-  for {} {$y < [$box yMax]} {incr y $::eco_row_height} {
-    if {![dict exists $::eco_rows_at $y]} {
-      continue
-    }
-    foreach id [dict get $::eco_rows_at $y] {
-      lassign [lindex $::eco_rows $id] x1 - x2
-      if {[$box xMin] < $x2 && [$box xMax] > $x1} {
-        dict lappend ::eco_row_cells $id [list [$box xMin] [$box xMax] $filler]
-      }
-    }
-  }
-}
-
-# Metal1 and Metal2 of every signal net's wire, by tiles, as {layer x1 y1 x2 y2 net}
-# A site where fillers stand is free of cells, not of wires: the router runs other nets' Metal2, and now and then
-# a Metal1 patch, over fillers. A new cell under another net's Metal1 would short, and one whose pins lie under
-# other nets' Metal2 leaves the router no access, since those nets are held: on a trial a delay cell placed
-# beside three flops under their clock net's Metal2 left one marker after all 64 rounds. The index is made
-# again after each routing round.
-set ::eco_tile [ord::microns_to_dbu 10.0]
-proc ::eco_index_wires {} {
-  set ::eco_wire_tiles {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set name [$net getName]
-    foreach shape [::eco_wire_shapes [$net getWire]] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape - via x y
-        set boxes [lmap box [$via getBoxes] {list [$box getTechLayer] [expr {$x + [$box xMin]}] \
-          [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]}]
-      } else {
-        set boxes [list [lrange $shape 1 5]]
-      }
-      foreach box $boxes {
-        lassign $box layer x1 y1 x2 y2
-        set layer [$layer getName]
-        if {$layer ni {Metal1 Metal2}} {
-          continue
-        }
-        for {set tx [expr {$x1 / $::eco_tile}]} {$tx <= $x2 / $::eco_tile} {incr tx} {
-          for {set ty [expr {$y1 / $::eco_tile}]} {$ty <= $y2 / $::eco_tile} {incr ty} {
-            dict lappend ::eco_wire_tiles $tx,$ty [list $layer $x1 $y1 $x2 $y2 $name]
-          }
-        }
-      }
-    }
-  }
-}
-
-# Other nets' shapes on a layer that overlap a box
-proc ::eco_wires_in {layer x1 y1 x2 y2 net} {
-  set found {}
-  for {set tx [expr {$x1 / $::eco_tile}]} {$tx <= $x2 / $::eco_tile} {incr tx} {
-    for {set ty [expr {$y1 / $::eco_tile}]} {$ty <= $y2 / $::eco_tile} {incr ty} {
-      if {![dict exists $::eco_wire_tiles $tx,$ty]} {
-        continue
-      }
-      foreach shape [dict get $::eco_wire_tiles $tx,$ty] {
-        lassign $shape shape_layer sx1 sy1 sx2 sy2 shape_net
-        if {$shape_layer eq $layer && $shape_net ne $net && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
-          lappend found $shape
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Whether the instance, where it stands, is clear of other nets' Metal1 and has a Metal2 via spot on each signal
-# pin: a Via1 landing (0.2 by 0.29 um of Metal2) with Metal2 spacing (0.21 um) to every other net, on a Metal2
-# track over the pin or at its centre
-proc ::eco_site_clear {inst} {
-  set box [$inst getBBox]
-  if {[llength [::eco_wires_in Metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]]} {
-    return 0
-  }
-  set pitch [ord::microns_to_dbu 0.48]
-  set half_x [ord::microns_to_dbu [expr {0.1 + 0.21}]]
-  set half_y [ord::microns_to_dbu [expr {0.145 + 0.21}]]
-  set step [ord::microns_to_dbu 0.21]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
-    set reached 0
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      if {[$layer getName] ne "Metal1"} {
-        continue
-      }
-      set xs [list [expr {([$rect xMin] + [$rect xMax]) / 2}]]
-      for {set x [expr {(([$rect xMin] + $pitch - 1) / $pitch) * $pitch}]} {$x <= [$rect xMax]} {incr x $pitch} {
-        lappend xs $x
-      }
-      foreach x $xs {
-        for {set y [$rect yMin]} {$y <= [$rect yMax] && !$reached} {incr y $step} {
-          if {![llength [::eco_wires_in Metal2 [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] \
-                   [expr {$y + $half_y}] $net]]} {
-            set reached 1
-          }
-        }
-      }
-    }
-    if {!$reached} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# The instance moves to the free site nearest to (x, y) in database units, in that row's orientation, where
-# ::eco_site_clear finds it clear of other nets' wires
-proc ::eco_place {inst x y} {
-  if {![info exists ::eco_wire_tiles]} {
-    ::eco_index_wires
-  }
-  set block [ord::get_db_block]
-  set width [[$inst getMaster] getWidth]
-  set candidates {}
-  foreach {row_y ids} $::eco_rows_at {
-    set row_distance [expr {abs($row_y + $::eco_row_height / 2 - $y)}]
-    if {$row_distance > [ord::microns_to_dbu 50.0]} {
-      continue
-    }
-    foreach id $ids {
-      lassign [lindex $::eco_rows $id] x1 - x2 - site
-      set taken [lsort -integer -index 0 [lmap cell [dict get $::eco_row_cells $id] \
-        {expr {[lindex $cell 2] eq "" ? $cell : [continue]}}]]
-      set start $x1
-      foreach cell [concat $taken [list [list $x2 $x2 ""]]] {
-        set end [expr {min([lindex $cell 0], $x2)}]
-        # Sites in the gap from start to end
-        set low [expr {$x1 + (($start - $x1 + $site - 1) / $site) * $site}]
-        set high [expr {$x1 + (($end - $width - $x1) / $site) * $site}]
-        for {set at $low} {$at <= $high} {incr at $site} {
-          set cost [expr {$row_distance + abs($at + $width / 2 - $x)}]
-          if {$cost <= [ord::microns_to_dbu 50.0]} {
-            lappend candidates [list $cost $id $at]
-          }
-        }
-        set start [expr {max($start, [lindex $cell 1])}]
-      }
-    }
-  }
-  set found ""
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate - id at
-    lassign [lindex $::eco_rows $id] - row_y - - - orient
-    $inst setOrient $orient
-    $inst setLocation $at $row_y
-    if {[::eco_site_clear $inst]} {
-      set found $candidate
-      break
-    }
-  }
-  if {$found eq ""} {
-    utl::error FLW 940 "eco route: no free site clear of wires for [$inst getName] within 50 um"
-  }
-  set kept {}
-  foreach cell [dict get $::eco_row_cells $id] {
-    lassign $cell cell_x1 cell_x2 filler
-    if {$filler ne "" && $cell_x1 < $at + $width && $cell_x2 > $at} {
-      odb::dbInst_destroy [$block findInst $filler]
-      lappend ::eco_fillers_removed $filler
-    } else {
-      lappend kept $cell
-    }
-  }
-  dict set ::eco_row_cells $id $kept
-  $inst setPlacementStatus PLACED
-  ::eco_index_box [$inst getBBox] ""
-}
-set ::eco_fillers_removed {}
+# Free sites (sites.tcl): new cells (diodes and delay cells) go to the nearest free site clear of other nets'
+# wires, where only filler cells stand, and nothing else moves
+source [file join $::eco_dir sites.tcl]
 
 # Antenna violations on the routed nets, as a dict of net and violating pins
 proc ::eco_antennas {label} {
@@ -565,6 +404,36 @@ proc ::eco_repair_hold {targets label} {
   return [dict keys $touched]
 }
 
+# New cells clear of held wires
+# The router cannot reach a pin under a held net's Metal2, nor place a cell under its Metal1: on a trial that put
+# the new cells on fill sites under the release's wiring, 117 of 172 had such a pin and the changed nets stood at
+# 491 markers (434 Metal2 shorts) when stopped. The patch (netlist.tcl) places them on clear sites; this holds
+# it to that before any routing. The new cells are those that the released database does not have.
+set release [odb::dbDatabase_create]
+odb::read_db $release $::env(ECO_RELEASE_ODB)
+set released_cells {}
+foreach inst [[[$release getChip] getBlock] getInsts] {
+  dict set released_cells [$inst getName] 1
+}
+odb::dbDatabase_destroy $release
+::eco_index_rows
+::eco_index_wires
+set new_cells 0
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released_cells [$inst getName]] || [[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    continue
+  }
+  incr new_cells
+  if {![::eco_site_clear $inst]} {
+    lappend blocked [$inst getName]
+  }
+}
+if {[llength $blocked]} {
+  utl::error FLW 953 "eco route: [llength $blocked] of $new_cells new cells stand under held wires: [lrange $blocked 0 9]"
+}
+utl::info FLW 954 "eco route: $new_cells new cells, each clear of held wires"
+
 # Routing, then repair rounds on the routed nets: diodes while an antenna rule breaks, and once none does, timing
 # and hold repair. Timing takes longer than a routing round, so it waits for the antenna rounds. The loop ends
 # when a round finds neither.
@@ -656,7 +525,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 utl::info FLW 950 "eco route: $diodes diodes, $::eco_added delay cells, [llength $::eco_fillers_removed] filler cells\
-  removed for them, [dict size $::routed] nets routed"
+  removed for them, [dict size $::routed] nets routed, [dict size $::released_routed] of them released ones"
 
 set file [open $::env(RESULTS_DIR)/routed_nets.txt w]
 puts $file [join [dict keys $::routed] \n]

@@ -112,7 +112,7 @@ utl::info FLW 907 "route nets: global routing done ([expr {[clock seconds] - $st
 
 set start [clock seconds]
 set seed [expr {[info exists ::env(OR_SEED)] ? [list -or_seed $::env(OR_SEED)] : {}}]
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 {*}$seed -verbose 1
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) {*}$seed -verbose 1
 set file [open $::env(ECO_ROUTE_DRC)]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file

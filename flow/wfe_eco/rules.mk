@@ -18,7 +18,7 @@ eco-patch: $(WFE_ECO_RESULTS)/1_patched.odb $(WFE_ECO_TIMING)
 	@grep -h '^new paths' $(WFE_ECO_TIMING)
 
 # Netlist change, placement, clock and reset leaves and the scan splice
-$(WFE_ECO_RESULTS)/1_patched.odb: $(WFE_ECO_START) $(WFE_ECO_DIR)/netlist.tcl $(WFE_ROOT_DIR)/constraints/wfe_func.sdc
+$(WFE_ECO_RESULTS)/1_patched.odb: $(WFE_ECO_START) $(WFE_ECO_DIR)/netlist.tcl $(WFE_ECO_DIR)/sites.tcl $(WFE_ECO_DIR)/route_wire.tcl $(WFE_ROOT_DIR)/constraints/wfe_func.sdc
 	rm -f $@
 	$(WFE_ECO_ORFS) run RUN_SCRIPT=$(WFE_ECO_DIR)/netlist.tcl RUN_LOG_NAME_STEM=1_patch WFE_ECO_START=$(WFE_ECO_START)
 	test -f $@
