@@ -104,12 +104,14 @@ lane-final: lane-route
 LANE_ROUTE_VIEWS = $(LANE_WORK)/abstract/$(LANE_ROUTE_VARIANT)
 
 # The views are written again only when the routed partition or their scripts change, since the top's
-# stages depend on them and would all run again.
+# stages depend on them and would all run again. ORFS merges the GDS again at every 'finish' (its merge rule
+# depends on the phony check-klayout), so the views follow the final database, not the GDS's date: with the
+# GDS as a prerequisite, a resumed make signoff wrote the views again and synthesized the top again.
 .PHONY: lane-views
 lane-views: lane-final
 	$(MAKE) --no-print-directory $(LANE_ROUTE_VIEWS)/views.done
 
-$(LANE_ROUTE_VIEWS)/views.done: $(LANE_ROUTE_RESULTS)/6_final.odb $(LANE_ROUTE_RESULTS)/6_final.gds \
+$(LANE_ROUTE_VIEWS)/views.done: $(LANE_ROUTE_RESULTS)/6_final.odb \
   $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/open_metal5.py $(ROOT)/constraints/wfe_lane_func.sdc
 	mkdir -p $(LANE_ROUTE_VIEWS)
 	grep -v '^set_driving_cell' $(ROOT)/constraints/wfe_lane_func.sdc > $(LANE_ROUTE_VIEWS)/wfe_lane_views.sdc
