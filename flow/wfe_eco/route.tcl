@@ -35,20 +35,6 @@ set ::routed [dict create]
 set ::released_routed [dict create]
 close [open $::env(REPORTS_DIR)/eco_released_nets.txt w]
 
-# Whether a net belongs to the clock network: the H-tree (clock_*), the tree builder's nets (clknet_*), the ECO's
-# clock leaves (eco_clock_*), or any net with a clock pin on it
-proc ::eco_clock_net {net} {
-  if {[$net getSigType] eq "CLOCK" || [regexp {^(clock_|clknet_|eco_clock_)} [$net getName]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Splice of a routing round's wires, as route_nets.tcl writes them with ::eco_wire_lines. Each wire is decoded
 # again afterwards and must give the same lines.
 proc ::eco_splice {path} {

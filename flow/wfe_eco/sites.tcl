@@ -4,6 +4,20 @@
 # ::eco_reach      how far (um) ::eco_place looks from the point it is given
 # ::eco_bounds     empty, or boxes {x1 y1 x2 y2} in database units that a placed cell must lie inside
 # ::eco_wire_skip  dict of net names whose wires the index leaves out (nets whose wires are destroyed later)
+# Whether a net belongs to the clock network: the H-tree (clock_*), the tree builder's nets (clknet_*), the ECO's
+# clock leaves (eco_clock_*), or any net with a clock pin on it
+proc ::eco_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK" || [regexp {^(clock_|clknet_|eco_clock_)} [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {![info exists ::eco_reach]} {
   set ::eco_reach 50.0
 }
@@ -77,6 +91,7 @@ proc ::eco_index_wires {} {
     if {[dict exists $::eco_wire_skip $name]} {
       continue
     }
+    set clock [::eco_clock_net $net]
     foreach shape [::eco_wire_shapes [$net getWire]] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape - via x y
@@ -93,7 +108,7 @@ proc ::eco_index_wires {} {
         }
         for {set tx [expr {$x1 / $::eco_tile}]} {$tx <= $x2 / $::eco_tile} {incr tx} {
           for {set ty [expr {$y1 / $::eco_tile}]} {$ty <= $y2 / $::eco_tile} {incr ty} {
-            dict lappend ::eco_wire_tiles $tx,$ty [list $layer $x1 $y1 $x2 $y2 $name]
+            dict lappend ::eco_wire_tiles $tx,$ty [list $layer $x1 $y1 $x2 $y2 $name $clock]
           }
         }
       }
@@ -120,9 +135,16 @@ proc ::eco_wires_in {layer x1 y1 x2 y2 net} {
   return $found
 }
 
-# Whether the instance, where it stands, is clear of other nets' Metal1 and has a Metal2 via spot on each signal
-# pin: a Via1 landing (0.2 by 0.29 um of Metal2) with Metal2 spacing (0.21 um) to every other net, on a Metal2
-# track over the pin or at its centre
+# Whether the instance, where it stands, is clear of other nets' Metal1 and its signal pins can be reached on
+# Metal2. A Via1 landing is 0.2 by 0.29 um of Metal2 and needs Metal2 spacing (0.21 um) to every other net; the
+# spots are the Metal2 tracks over a pin and its centre, anywhere along it. Each pin needs one spot clear of
+# other nets' Metal2, and every spot must be clear of the clock network's Metal2. The router picks a pin's
+# access point once for all instances of a cell in one orientation, not for each instance's surroundings, so
+# one clear spot does not keep it off a held wire: on the patched top, with one clear spot for each pin, the
+# route stood at 30 markers after 20 rounds, Via1 landings on new cells' pins under held Metal2, two of them
+# under clock nets, which the route stage never takes up again. Every spot clear of every net found no site
+# within 150 um for a scan flop in the control block. The other nets named in such a marker are routed again
+# with the changed nets (route.tcl).
 proc ::eco_site_clear {inst} {
   set box [$inst getBBox]
   if {[llength [::eco_wires_in Metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]]} {
@@ -148,6 +170,12 @@ proc ::eco_site_clear {inst} {
         lappend xs $x
       }
       foreach x $xs {
+        foreach shape [::eco_wires_in Metal2 [expr {$x - $half_x}] [expr {[$rect yMin] - $half_y}] \
+                         [expr {$x + $half_x}] [expr {[$rect yMax] + $half_y}] $net] {
+          if {[lindex $shape 6]} {
+            return 0
+          }
+        }
         for {set y [$rect yMin]} {$y <= [$rect yMax] && !$reached} {incr y $step} {
           if {![llength [::eco_wires_in Metal2 [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] \
                    [expr {$y + $half_y}] $net]]} {
