@@ -56,7 +56,7 @@ include eco/eco.mk scripts/eco_checks.mk
 # an earlier check fails, so that one run lists every miss; the target fails if any did. Results:
 # build/signoff/summary.txt.
 SIGNOFF_STEPS = signoff-eco reset-sim reset-sim-eco scan-sim scan-sim-eco flat-timing flat-timing-eco \
-  layout-figures layout-figures-eco tm2-spacing tm2-spacing-eco top-htree handoff-views
+  layout-figures layout-figures-eco eco-picture tm2-spacing tm2-spacing-eco top-htree handoff-views
 
 .PHONY: signoff signoff-build signoff-lane signoff-top eco
 signoff:

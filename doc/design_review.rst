@@ -281,7 +281,10 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
      - The changed nets are routed in a scratch session from the released
        DEF with every unchanged net held as special wiring, and only their
        wiring is spliced in. [frozen] keeps the clock tree and the
-       TopMetal1 and TopMetal2 layers.
+       TopMetal1 and TopMetal2 layers. New cells stand on sites where
+       their pins can be reached past the held wiring; a held signal net
+       that still lies on a new pin's landing is routed again with the
+       changed nets and listed, and a clock net never is.
      - ``signoff run signoff/wfe_eco.toml`` (frozen, routing and the
        nets_rerouted goal), runs/top_eco.rst
    * - E2

@@ -1115,12 +1115,23 @@ itself is a script on the released final database (flow/wfe_eco):
   mean arrival, as the leaf balance does. The reset tree is full the same
   way, so they get reset leaves of their own at the tree's depth.
 - Unchanged cells are locked, and the new cells are placed in the control
-  block, where fill cells make way for them.
+  block, where fill cells make way for them. The release's router ran
+  other nets' Metal2 over those fill cells, so a new cell stands only where
+  no other net's Metal1 lies over it and each of its pins has a Via1 spot
+  clear of other nets' Metal2, with every spot clear of the clock
+  network's Metal2. The rule is applied before the clock leaves are
+  balanced, so the balance sees the cells where they stay.
 - The changed nets are routed in a scratch session from the released DEF,
   with every unchanged net held as special wiring, and only their wiring is
   spliced into the patched database. The router's incremental session on
   the routed database cannot be used here, because it reroutes and moves
-  unchanged nets, the clock trunks among them.
+  unchanged nets, the clock trunks among them. The router picks a pin's
+  access point once for every instance of a cell, not for each instance's
+  surroundings, so a few held signal nets still lie on the landing of a new
+  pin. Those nets, named in the router's markers, are routed again with
+  the changed nets and listed (``eco_released_nets.txt``), and they count
+  among the nets rerouted. A clock net is never routed again: a marker
+  against one stops the stage.
 - Antenna, setup and hold repair touch only the changed nets, and fill and
   the GDS follow as in the release.
 

@@ -3,7 +3,7 @@
 ECO_RESULTS = $(BUILD)/wfe/results/ihp-sg13g2/wfe/eco
 ECO_SIGNOFF = $(SIGNOFF_OUT)/wfe_eco
 
-.PHONY: signoff-eco reset-sim-eco scan-sim-eco flat-timing-eco layout-figures-eco tm2-spacing-eco
+.PHONY: signoff-eco reset-sim-eco scan-sim-eco flat-timing-eco layout-figures-eco tm2-spacing-eco eco-picture
 
 signoff-eco:
 	signoff run signoff/wfe_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
@@ -28,3 +28,11 @@ layout-figures-eco:
 tm2-spacing-eco:
 	$(MAKE) --no-print-directory tm2-spacing TOP_FINAL=$(ECO_RESULTS)/6_final \
 	  LAYOUT_FIGURES_OUT=$(BUILD)/layout_figures_eco
+
+# Picture of the ECO around its new cells (routed nets and new cells highlighted), and a small copy for the records
+eco-picture:
+	mkdir -p $(BUILD)/layout_figures_eco
+	rm -f $(BUILD)/layout_figures_eco/eco_route.png
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROUTE_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture ECO_PICTURE_ODB=$(ECO_RESULTS)/6_final.odb \
+	  ECO_PICTURE_RESULTS=$(ECO_RESULTS) ECO_PICTURE_PNG=$(BUILD)/layout_figures_eco/eco_route.png
+	convert $(BUILD)/layout_figures_eco/eco_route.png -resize 600x -colors 64 $(BUILD)/layout_figures_eco/eco_route_small.png
