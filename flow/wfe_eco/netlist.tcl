@@ -155,8 +155,62 @@ foreach entry $write_address {
 
 # Synthesis encodes the request state one-hot, and its idle bit, the only one that resets to 1, is held
 # inverted in a flop that resets to 0: its Q is high while a request is served.
-registers {^u_regs/serve_state\[(\d+)\]\$} 4
-set busy [pin_net [register {^u_regs/serve_state\[\d+\]\$_DFF_PN1_$}] Q]
+set serve_state [registers {^u_regs/serve_state\[(\d+)\]\$} 4]
+set idle_flop [register {^u_regs/serve_state\[\d+\]\$_DFF_PN1_$}]
+set busy [pin_net $idle_flop Q]
+
+# The other three state bits, told apart by the registers in their next state's fan-in: only the submit state
+# waits for u_slots' submit_done, and only the slot read state is entered from a read alone, with no write
+# address in its fan-in. The new terms below take a request only where none of the states whose branches
+# assign the same registers is set. In every legal (one-hot) state that is the idle state, and so the RTL;
+# in the states that the encoding never reaches, it is the choice that the synthesis of the patched RTL made,
+# which the equivalence check compares too (a slot read or a wave access outranks a read, a submission or a
+# wave access a write). Gated by the idle bit alone, the patch passed in every legal state and failed the
+# check on all 34 changed registers.
+proc fanin_registers {net} {
+  set seen [dict create]
+  set found [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      dict set found [string map {\\ {}} [$inst getName]] 1
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set state_bits {}
+foreach entry $serve_state {
+  set flop [lindex $entry 1]
+  if {$flop eq $idle_flop} {
+    continue
+  }
+  set fanin [fanin_registers [pin_net $flop D]]
+  set submit [expr {[lsearch -glob $fanin {u_slots/submit_done$*}] >= 0}]
+  set write [expr {[lsearch -glob $fanin {u_axi/write_address*}] >= 0}]
+  set kind [expr {$submit ? "submit" : ($write ? "wave" : "slot")}]
+  if {[dict exists $state_bits $kind]} {
+    utl::error FLW 734 "eco: two request state bits look like the $kind state"
+  }
+  dict set state_bits $kind [pin_net $flop Q]
+  utl::info FLW 735 "eco: request state [$flop getName] is the $kind state"
+}
 
 # Slot table side
 # The frame-end work state is one-hot too. The update state follows the decide state in every case and is
@@ -194,8 +248,12 @@ utl::info FLW 707 "eco: found 32 read_data, read_error, write_error, the request
 # 2 set, the rest clear), and the ID is index 0.
 set write_pending [gate sg13g2_xor2_1 eco_write_pending [list A [pin_net $write_request Q] B [pin_net $write_done Q]]]
 set read_idle [gate sg13g2_xnor2_1 eco_read_idle [list A [pin_net $read_request Q] B [pin_net $read_done Q]]]
-set take_read [gate sg13g2_nor3_1 eco_take_read [list A $busy B $write_pending C $read_idle]]
-set take_write [gate sg13g2_nor2b_1 eco_take_write [list A $busy B_N $write_pending]]
+set read_held [gate sg13g2_or4_1 eco_read_held [list A $busy B [dict get $state_bits slot] \
+  C [dict get $state_bits wave] D $write_pending]]
+set take_read [gate sg13g2_nor2_1 eco_take_read [list A $read_held B $read_idle]]
+set write_held [gate sg13g2_or3_1 eco_write_held [list A $busy B [dict get $state_bits submit] \
+  C [dict get $state_bits wave]]]
+set take_write [gate sg13g2_nor2b_1 eco_take_write [list A $write_held B_N $write_pending]]
 
 # Address bits 15 to 7 and bit 3 clear, the part that index 0 and index 0x01D share
 proc shared_clear {prefix bits} {
