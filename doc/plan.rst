@@ -1104,7 +1104,13 @@ itself is a script on the released final database (flow/wfe_eco):
   ``read_error`` and ``write_error`` an AND term (0x074 was unmapped), and
   the two ID bits that change a gate each. We do not copy the changed
   registers' fan-in cones from the new synthesis, because ``read_data``'s
-  cone is the whole register read mux, about 500 cells.
+  cone is the whole register read mux, about 500 cells. The new terms
+  take a read only where neither the slot read nor the wave state is set,
+  and a write only where neither the submit nor the wave state is. In the
+  legal states of the one-hot request state that is the idle state, as in
+  the RTL; in the states that the encoding never reaches it is what the
+  synthesis of the patched RTL does, so equivalence holds for every state,
+  which is what ``equiv`` proves.
 - The 32 new flops are scan flops spliced between two flops of one of the
   top's chains that share an ungated clk net, so no lockup latch is needed
   and that chain grows by 32.

@@ -94,8 +94,16 @@ lane-grt: lane-cts
 lane-route: lane-grt
 	$(LANE_ROUTE_ORFS) route
 
+# ORFS merges the GDS again at every 'finish' (its merge rule depends on the phony check-klayout), and a merge
+# writes new timestamps into the GDS, so a GDS newer than the final database and DEF is kept: sign-off holds the
+# top's copy of the partition's GDS to the one that the partition's own sign-off checked.
 lane-final: lane-route
-	$(LANE_ROUTE_ORFS) finish
+	@if [ -s $(LANE_ROUTE_RESULTS)/6_final.gds ] && [ $(LANE_ROUTE_RESULTS)/6_final.gds -nt $(LANE_ROUTE_RESULTS)/6_final.def ] && \
+	  [ $(LANE_ROUTE_RESULTS)/6_final.def -nt $(LANE_ROUTE_RESULTS)/5_route.odb ]; then \
+	  echo "lane-final: $(LANE_ROUTE_RESULTS)/6_final.gds is newer than the final database, kept"; \
+	else \
+	  $(LANE_ROUTE_ORFS) finish; \
+	fi
 
 # Views of the routed partition for the top: LEF, one Liberty view per corner from the final database and its
 # parasitics (each corner in a session of its own, from the SDC without its driving cells), the mean register
@@ -110,6 +118,9 @@ LANE_ROUTE_VIEWS = $(LANE_WORK)/abstract/$(LANE_ROUTE_VARIANT)
 .PHONY: lane-views
 lane-views: lane-final
 	$(MAKE) --no-print-directory $(LANE_ROUTE_VIEWS)/views.done
+	@cmp -s $(LANE_ROUTE_RESULTS)/6_final.gds $(LANE_ROUTE_VIEWS)/6_final.gds || \
+	  { echo "lane-views: the partition's GDS was merged again, copied"; \
+	    cp $(LANE_ROUTE_RESULTS)/6_final.gds $(LANE_ROUTE_VIEWS)/6_final.gds; }
 
 $(LANE_ROUTE_VIEWS)/views.done: $(LANE_ROUTE_RESULTS)/6_final.odb \
   $(LANE_FLOW)/abstract.tcl $(LANE_FLOW)/open_metal5.py $(ROOT)/constraints/wfe_lane_func.sdc
