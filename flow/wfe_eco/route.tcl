@@ -145,7 +145,7 @@ proc ::eco_route {names label} {
   # A round's first attempt stops at 20 of the router's rounds, and one that goes again gets the release's 64:
   # with held nets, the markers that stood at the 12th round on a trial of the patched top stood at the 20th too
   # (35, about two minutes a round), so the full 64 would only delay the second attempt.
-  set ::env(ECO_ROUTE_ITERATIONS) [expr {[string match *_again $label] ? 64 : 20}]
+  set ::env(ECO_ROUTE_ITERATIONS) [expr {[string match *_again* $label] ? 64 : 20}]
   set log $::env(LOG_DIR)/eco_route_$label.log
   if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
         [file join $::eco_dir route_nets.tcl] >& $log} message]} {
@@ -168,9 +168,9 @@ proc ::eco_route {names label} {
   # Markers against held nets: the round goes once more with those nets too. An unchanged net among them (a
   # released net) loses its released wiring, so it is named here and in eco_released_nets.txt, and sign-off
   # counts it under nets_rerouted. The clock network's nets are never taken: a marker against one stops the
-  # stage. On a trial of the patched top whose new cells had been moved clear of held wiring after the patch,
-  # 35 markers (Metal2 shorts between changed and held nets at pin landings) stood after 20 rounds, and none
-  # once 17 released nets beside them were routed again.
+  # stage. On the patched top, whose new cells stand clear of held wiring (sites.tcl), 35 markers (Metal2 shorts
+  # at the Via1 landings of new pins) stood after 20 rounds beside 16 held signal nets, and 1 once those were
+  # routed again, beside one more.
   set block [ord::get_db_block]
   set file [open $::env(ECO_ROUTE_DRC)]
   set others {}
@@ -191,7 +191,9 @@ proc ::eco_route {names label} {
     }
   }
   close $file
-  if {[string match *_again $label] || ![dict size $others] || [dict size $clock]} {
+  # A round goes again at most three times; each time takes the held nets that its markers name
+  set again [expr {[regexp {_again(\d*)$} $label -> count] ? ($count eq "" ? 1 : $count) : 0}]
+  if {$again >= 3 || ![dict size $others] || [dict size $clock]} {
     utl::error FLW 927 "eco route: round $label left $markers router markers ($::env(ECO_ROUTE_DRC)), beside\
       [dict size $clock] held nets of the clock network ([lrange [dict keys $clock] 0 4])"
   }
@@ -203,7 +205,8 @@ proc ::eco_route {names label} {
     dict set ::released_routed $name 1
   }
   close $file
-  ::eco_route [concat $names [dict keys $others]] ${label}_again
+  set base_label [regsub {_again\d*$} $label {}]
+  ::eco_route [concat $names [dict keys $others]] ${base_label}_again[expr {$again ? $again + 1 : ""}]
 }
 
 # ECO nets with a pin within reach of a pin of the given nets: on a trial, a net rerouted for its diode beside
