@@ -320,7 +320,11 @@ foreach entry $read_data {
   }
   gate_ahead $register sg13g2_a21o_1 eco_read_data_$index B1 [list A1 $select A2 $bit]
 }
-gate_ahead $read_error sg13g2_nor2b_1 eco_read_error B_N [list A [lindex $load_collided 4]]
+# read_error's D path starts at the aclk request register and was the ECO's worst setup path: behind a
+# sg13g2_nor2b_1 (its inverted input on the old D net) it missed by 0.034 ns at slow once routed. The old D net
+# therefore enters an AND gate, and the read's decode arrives inverted from a NAND of its own.
+set read_error_keep [gate sg13g2_nand2_1 eco_read_error_keep [list A $read_select B $read_collided_low]]
+gate_ahead $read_error sg13g2_and2_1 eco_read_error A [list B $read_error_keep]
 gate_ahead $write_error sg13g2_nor2b_1 eco_write_error B_N [list A $write_collided]
 utl::info FLW 709 "eco: [llength $::eco_cells] cells for the register, its read path and the decode"
 
