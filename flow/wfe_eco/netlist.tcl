@@ -269,9 +269,10 @@ set read_id_low [gate sg13g2_nor4_1 eco_read_id_low [list A $read_bit(6) B $read
 set read_collided_low [gate sg13g2_and4_1 eco_read_collided_low \
   [list A $read_bit(6) B $read_bit(5) C $read_bit(4) D $read_bit(2)]]
 set load_id [gate sg13g2_and2_1 eco_load_id [list A $read_select B $read_id_low]]
-# The read of 0x074 reaches 33 D pins, so the decode has five copies of eight loads or fewer
+# The read of 0x074 reaches the 32 read_data D pins, so the decode has four copies of eight loads (read_error
+# takes a NAND of its own, below)
 set load_collided {}
-for {set copy 0} {$copy < 5} {incr copy} {
+for {set copy 0} {$copy < 4} {incr copy} {
   lappend load_collided [gate sg13g2_and2_1 eco_load_collided_$copy [list A $read_select B $read_collided_low]]
 }
 
