@@ -46,3 +46,50 @@ no marker on that layout.
 The verdict covers the layout of runs/top_route2.rst. The top of
 runs/top_route3.rst was not checked with the extra rules: its GDS came too
 late in the session for parts that take over two hours.
+
+Release 1.1
+-----------
+
+extra0 and extra4 ran again to the end on the GDS that the sign-off of
+release 1.1 checked: ``build/signoff/wfe/drc/checked.gds`` of the rebuild
+of runs/top_floorplan2_route6.rst in a clone of d3665e6 beside the
+project's folder (section Made again from the release commit there;
+sha256 ``3e8c640c5aa4c5a713beb01e7c73d8909064e33018c5015603d99a68896b5098``).
+Each ran with the command line that the sign-off run writes for the
+partition's parts, with the top's GDS and cell (KLayout batch mode, the
+part's deck as the sign-off run generates it, flat, one thread), both at
+once, with no time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Run time
+     - Peak memory
+     - Markers
+   * - extra0
+     - 194
+     - 1 h 58 min
+     - 8.1 GB
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - 2 h 11 min
+     - 3.2 GB
+     - 0
+
+.. code-block:: text
+
+   extra0: Number of DRC errors for maximum rule set: 0
+   extra0: KLayout DRC run for maximum ruleSet completed in 7070.04 seconds
+   extra4: Rule LU.c: 0 error(s)
+   extra4: Rule LU.c1: 0 error(s)
+   extra4: KLayout DRC run for maximum ruleSet completed in 7882.18 seconds
+
+Both reports (``.lyrdb``) hold no item. With extra1, extra2, extra3 and
+extra5, which found no marker on the release GDS (README, Status), every
+extra rule of the kit found no marker on the layout of release 1.1. A
+single run of the kit's whole maximal deck in deep mode on three threads
+had not finished after 2 h 40 min on the same layout and was stopped; it
+was not run again.
