@@ -471,3 +471,26 @@ The written SDCs carry the port budgets resolved at their corner, so the
 partition's slow SDC gives the slow hop budget (0.70 ns) and its fast SDC
 the fast one (0.60 ns), the same values with which its slow and fast
 Liberty views were written.
+
+Revision 2
+----------
+
+Revision 2 adds the COLLIDED register at 0x074 and reads 0x57464502 at ID
+(Cerredo-WFE interface, section Collision status). It is an ECO on the
+released top, and it is not yet signed off: until it is, release 1.1 and
+its views are the ones to integrate. What changes for integration:
+
+- No port, pin position or outline changes, and the partition keeps its
+  release 1.1 views. ``make handoff-views`` writes the top's revision 2
+  views from the ECO's database and fails if their LEF differs from
+  release 1.1's; it has not yet run on a revision 2 result.
+- Scan chain 2 runs through the 32 COLLIDED flops, which sit in the top's
+  segment between ``u_slots`` ``pending_mask[28]`` and ``slot_state[30]``,
+  so it is 32 flops longer than in release 1.1. The other chains are
+  unchanged.
+- Software that reads ID can tell the revisions apart. In release 1.1 a
+  read of 0x074 answers SLVERR and a write to it SLVERR; in revision 2 the
+  read returns the sticky bits with OKAY and a write is accepted and
+  ignored.
+
+The ECO's route, timing and sign-off stand in runs/top_eco.rst.

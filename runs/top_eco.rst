@@ -1,0 +1,176 @@
+Revision 2 ECO on the released top
+==================================
+
+Revision 2 (COLLIDED at 0x074, ID 0x57464502) made as an ECO on the final
+database of release 1.1, after the first trial of runs/top_eco_trial.rst.
+Every run below started from the same released database: the build of
+release 1.1 made again by ``make signoff`` in a clone of d3665e6 beside the
+project's folder (runs/top_floorplan2_route6.rst, section Made again from
+the release commit). The ECO ran at 4 threads, OR_SEED as the release.
+
+Trials
+------
+
+Each trial ran ``make eco-patch`` and ``make eco-final`` in a scratch work
+folder on that database (``WFE_ECO_START`` and ``ECO_RELEASE_ODB`` set to
+it). Runs at one commit gave the same figures in the scratch folder and in
+the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Result
+   * - b94e9d4
+     - New cells moved in the patch (before the clock leaves are
+       balanced) to sites where each pin has one Via1 spot clear of other
+       nets' Metal2; the route stage may route again held signal nets
+       that its markers name.
+     - 114 of 159 logic cells and 3 of 13 tree cells moved, 17.8 um on
+       average. The route of the 315 changed nets stood at 32 markers
+       after 20 router rounds, Via1 landings on new pins (mostly the new
+       flops' scan inputs) under held Metal2, two of them clock nets,
+       which the stage never routes again: stopped (FLW-927).
+   * - (not committed)
+     - Every Via1 spot of every new pin clear of every net's Metal2.
+     - No clear site within 150 um for a COLLIDED flop in the control
+       block: stopped in the patch (FLW-940).
+   * - fc2aafc
+     - Every spot clear of the clock network's Metal2, one spot clear of
+       any other net.
+     - 29 markers after 20 rounds beside 14 held signal nets; with those
+       routed again, 0 markers. Antenna and hold rounds found nothing,
+       setup +0.0508 ns at slow, hold +0.0699 / +0.032 ns, the compare
+       of the unchanged nets passed, and the stage reached the GDS in
+       34 minutes. A scratch ``signoff run`` of that result failed equiv
+       on 34 registers (below).
+   * - 99df6cd
+     - The decode takes a read only where neither the slot read nor the
+       wave state is set, and a write only where neither the submit nor
+       the wave state is.
+     - ``signoff run --only equiv`` on the patched database: PASS (6 of
+       6 items). The route stood at 35 markers beside 16 held signal
+       nets, then 1 beside one more, and the stage stopped there
+       (FLW-927).
+   * - 18e500d
+     - A round goes again up to three times.
+     - 0 markers after the third attempt (337 nets). Setup -0.0335 ns at
+       slow on ``read_error``'s D, from the aclk request register
+       through the new ``sg13g2_nor2b_1`` on its inverted input: stopped
+       (FLW-948, the stage does not repair setup).
+   * - a7de37f
+     - ``read_error``'s term is an AND gate on the old D net, with the
+       decode inverted by a NAND of its own.
+     - The run of record, below.
+
+Equivalence
+-----------
+
+The first complete route (fc2aafc) passed every check of a scratch
+``signoff run`` on its result but equiv, which found the next state of all
+32 ``read_data`` bits, ``read_error`` and ``write_error`` different from
+the synthesis of the patched RTL. The decode was gated by the request
+state's idle bit alone. Synthesis encodes that state one-hot, and the
+check compares every state of the registers, including those the encoding
+never reaches. A SAT query per state on the register file module (the
+release synthesis with the patch applied as Verilog, against the patched
+synthesis, every other register free) showed the patch equal in all four
+legal states and different only where two state bits are set. In those
+states the patched RTL's synthesis lets a slot read or a wave access
+outrank a read, and a submission or a wave access outrank a write. With
+the decode gated so (99df6cd), Yosys proved every register of the module
+equal, and ``signoff run --only equiv`` passed on the patched top.
+
+The partition's GDS
+-------------------
+
+The scratch sign-off also failed drc (2,048 off-grid pin markers inside
+the partition's SRAM cell), lvs and levels, because no sign-off run of
+the partition had judged the GDS file that the top's configuration names:
+ORFS merges a GDS again at every ``finish`` (its merge rule depends on a
+phony target), so a resumed ``make signoff`` had merged the partition's
+GDS anew and, through the views, synthesized the top again. The views now
+follow the final database, ``lane-final`` keeps a GDS newer than the final
+DEF, and ``lane-views`` copies the GDS when it differs (66018cf, 1ae021a).
+
+The release build, resumed
+--------------------------
+
+The runs at 18e500d, a7de37f and 0c9d13c ran in the build of release 1.1
+in the clone beside the project's folder. A first resume of ``make
+signoff`` there (b94e9d4) wrote the partition's views again after ORFS had
+merged its GDS anew, and so synthesized and placed the top again; it was
+stopped in the clock tree stage. The placed database that it wrote
+(``3_5_place_dp.odb``) is byte for byte the one of the release build, so
+the top's later stages were not run again: their files' dates were set
+after it, by hand, so that make keeps them. Each resume merged the
+partition's GDS again (the guard against that came with 1ae021a); its
+sign-off below judged the last merge, and the views hold a copy of that
+file.
+
+A second ``make signoff`` (started at 99df6cd, the clone brought to
+18e500d before its ECO ran, and the partition's GDS copied into the views
+by ``make lane-views`` of 1ae021a before the top's sign-off) took 1 h 57
+min:
+
+.. code-block:: text
+
+   signoff-lane: pass (SIGNOFF PASS wfe_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults)
+   signoff-top: pass (SIGNOFF PASS wfe: 31 passed; not applicable: frozen, rebuilt, faults)
+   eco: FAIL (make[1]: *** [Makefile:89: eco] Error 2)
+   signoff-eco: FAIL
+   reset-sim: pass          reset-sim-eco: pass
+   scan-sim: pass           scan-sim-eco: FAIL
+   flat-timing: pass        flat-timing-eco: FAIL
+   layout-figures: pass     layout-figures-eco: FAIL     eco-picture: FAIL
+   tm2-spacing: pass        tm2-spacing-eco: FAIL
+   top-htree: pass (top-htree: partition pin spread (late) slow 0.019 ns, typ 0.021 ns, fast 0.024 ns)
+   handoff-views: FAIL (make[1]: *** [scripts/handoff.mk:84: handoff-top] Error 1)
+
+Release 1.1 signed off again with its recorded figures (setup +0.0508 ns,
+hold +0.0320 ns, power 124.07 mW, wire 5.2265 m), the lock compared. The
+ECO stopped on the setup miss of 18e500d (FLW-948), so every revision 2
+step failed for want of its database, and the hand-off views, which write
+the top's from revision 2, failed with them. ``signoff run
+signoff/wfe_lane.toml --record`` on the same build (SIGNOFF PASS, 29
+passed) wrote the partition's figures to runs/signoff.csv: setup +0.0480
+ns, hold +0.0518 ns, 14.93 mW, 780,397 um of wire; its rows had carried
+the figures of runs/lane_route.rst.
+
+The run of record (0c9d13c)
+---------------------------
+
+``make eco`` in the release build, clone at 0c9d13c, 4 threads.
+
+Netlist, placement and leaves (``make eco-patch``, about 5 minutes):
+
+.. code-block:: text
+
+   [INFO FLW-0735] eco: request state u_regs/serve_state\[1\]$_DFF_PN0_ is the slot state
+   [INFO FLW-0735] eco: request state u_regs/serve_state\[2\]$_DFF_PN0_ is the submit state
+   [INFO FLW-0735] eco: request state u_regs/serve_state\[3\]$_DFF_PN0_ is the wave state
+   [INFO FLW-0731] eco: 118 of 161 new cells moved to sites clear of the release's wires, 18.1 um on average, 85.9 um at most
+   [INFO FLW-0731] eco: 6 of 13 new cells moved to sites clear of the release's wires, 5.6 um on average, 9.0 um at most
+   [INFO FLW-0716] eco: control tap tree, 425 nets and 1551 registers from 4.291 to 4.464 ns, mean 4.432 ns (slow), leaves sg13g2_buf_16
+   [INFO FLW-0732] eco: clock leaf 0 placed, flops at 4.438 ns against the mean 4.432 ns (slow)
+   [INFO FLW-0732] eco: clock leaf 1 placed, flops at 4.478 ns against the mean 4.432 ns (slow)
+   [INFO FLW-0732] eco: clock leaf 2 placed, flops at 4.463 ns against the mean 4.432 ns (slow)
+   [INFO FLW-0732] eco: clock leaf 3 placed, flops at 4.477 ns against the mean 4.432 ns (slow)
+   Scan chain 2 (scan_in[2] to scan_out[2]): 32 flops between u_slots/pending_mask\[28\]$_DFF_PN0_ and
+     u_slots/slot_state\[30\]$_DFFE_PN0P_, top segment 1600 flops before, 1632 after
+   Cells added: 174 (32 sg13g2_a21o_1, 32 sg13g2_a21oi_1, 7 sg13g2_and2_1, 3 sg13g2_and3_1, 2 sg13g2_and4_1,
+     4 sg13g2_buf_16, 8 sg13g2_buf_2, 4 sg13g2_buf_4, 1 sg13g2_buf_8, 1 sg13g2_nand2_1, 35 sg13g2_nor2_1,
+     3 sg13g2_nor2b_1, 5 sg13g2_nor4_1, 1 sg13g2_or2_1, 1 sg13g2_or3_1, 1 sg13g2_or4_1, 32 sg13g2_sdfrbpq_1,
+     1 sg13g2_xnor2_1, 1 sg13g2_xor2_1)
+   Cells removed: 1070 fill cells under new cells
+   Cells moved: 0
+   Nets changed: 320, wires destroyed
+   new paths func slow (setup/hold ns): read_data D 0.406/0.864, read_error and write_error D 0.532/1.219,
+     collided_bits D 2.547/0.834, scan inputs -/0.478
+   new paths func fast (setup/hold ns): read_data D 5.17/0.305, read_error and write_error D 5.213/0.422,
+     collided_bits D 6.161/0.276, scan inputs -/0.164
+
+The new paths' slack is on placement estimates. The leaves needed no
+delay buffer: their flops arrive 0.006 to 0.046 ns after the tree's mean.
