@@ -240,3 +240,23 @@ overflow and DRC are not reached before routing, so those columns say so.
      - not run (detailed route only)
      - 491 router markers when stopped
      - release 1.1 plus 172 cells
+   * - `top_eco <top_eco.rst>`_
+     - wfe revision 2 (ECO on release 1.1)
+     - 0c9d13c (make eco in the release build; trials from b94e9d4)
+     - GDS, route stage's timing; signoff run not yet
+     - +0.0508 (route stage's extraction, the release's own path)
+     - 0
+     - +0.032 at fast
+     - not reported (detailed route only)
+     - 0 router markers; 0 antenna nets
+     - release 1.1 plus 174 cells
+   * - `extra_decks <extra_decks.rst>`_ (release 1.1)
+     - wfe
+     - the GDS of the release 1.1 sign-off (d3665e6, rebuilt)
+     - the kit's extra DRC rules, parts extra0 and extra4
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers
+     - not run

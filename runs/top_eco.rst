@@ -174,3 +174,56 @@ Netlist, placement and leaves (``make eco-patch``, about 5 minutes):
 
 The new paths' slack is on placement estimates. The leaves needed no
 delay buffer: their flops arrive 0.006 to 0.046 ns after the tree's mean.
+
+Route, repair and GDS (``make eco-final``, 31 minutes; ``make eco`` took
+36 minutes in all):
+
+.. code-block:: text
+
+   [INFO FLW-0923] eco route: 320 changed nets
+   [INFO FLW-0954] eco route: 174 new cells, each clear of held wires
+   [INFO FLW-0926] eco route: round changed, 320 nets spliced, 33 router markers
+   [WARNING FLW-0928] eco route: round changed left 33 router markers beside 16 held nets, 16 of them released
+   [INFO FLW-0926] eco route: round changed_again, 336 nets spliced, 0 router markers, 273 s
+   [INFO FLW-0943] eco route: round1, func slow max worst slack 0.0508 ns
+   [INFO FLW-0943] eco route: round1, func slow min worst slack 0.0699 ns
+   [INFO FLW-0943] eco route: round1, func fast max worst slack 2.8752 ns
+   [INFO FLW-0943] eco route: round1, func fast min worst slack 0.032 ns
+   [INFO FLW-0943] eco route: round1, shift slow min worst slack 0.0698 ns
+   [INFO FLW-0943] eco route: round1, shift fast min worst slack 0.032 ns
+   [INFO FLW-0947] eco route: round 1, 0 antenna nets, 0 hold endpoints failing on routed nets
+   [INFO FLW-0950] eco route: 0 diodes, 0 delay cells, 0 filler cells removed for them, 336 nets routed, 16 of them released ones
+   [INFO FLW-0952] eco route: ROUTE COMPARE PASS: 42936 unchanged nets identical, 336 routed nets left out, 174 nets new in the ECO
+
+The 16 held nets routed again (``eco_released_nets.txt``) are signal and
+reset nets whose Metal2 lay on the Via1 landing of a new pin: eight in
+``u_slots``, two in ``u_lutgen``, one in ``u_axi``, three reset tree nets
+and two nets of the top; no clock net. With the 320 changed nets that makes 336
+rerouted nets against the goal of 400, and 174 cells added against 250.
+The worst setup path is the release's own (+0.0508 ns at slow, the
+flow's extraction, scaled as sign-off scales it), so the ECO's paths are
+not the limit, and hold is the release's too (+0.032 ns at fast). These are
+the route stage's figures; ``signoff run`` has not yet judged this
+database.
+
+Own checks on the result, run one by one in the same build after ``make
+eco`` (``make signoff`` runs them after ``signoff run`` on revision 2):
+
+.. code-block:: text
+
+   layout-figures-eco: wfe hold-buffer share 2.00% (limit < 10%), H-tree layers 0 of 39 tree nets over their
+     allowance, signal nets on TopMetal1 0, both levels' hold-buffer share 1.98%: LAYOUT FIGURES PASS
+   tm2-spacing-eco: TM2 SPACING PASS
+
+Not run on this database: ``signoff run`` and ``--release`` on
+signoff/wfe_eco.toml, flat timing (it reads the sign-off extraction), the
+hand-off views, and the reset simulation of the netlist (the reset
+simulation runs on the RTL, and passed on the patched RTL in the resumed
+``make signoff`` above).
+
+.. figure:: wfe_eco_route.png
+
+   The control block of revision 2 (86 to 488 um in x, 1,643 to 2,228 um
+   in y) from ``make eco-picture``: the 336 nets that the ECO routed in
+   green and its 174 new cells highlighted, over the placed cells; other
+   nets, supplies and fill are hidden.

@@ -16,9 +16,17 @@ Runs are recorded in [runs/](runs/).
 ## Status
 
 Release 1.1 (revision 1) is the signed-off design. Revision 2, the collision status ECO (COLLIDED at 0x074, ID
-0x57464502; doc/plan.rst, section Revision 2), is specified, patched and verified in RTL, but its ECO on the
-released top does not route yet and it is not signed off (Revision 2 below). Release 1.1 stays the design for
-integration until it is.
+0x57464502; doc/plan.rst, section Revision 2), is specified, patched and verified in RTL, and its ECO on the
+released top is proved equivalent to the patched RTL's synthesis; its route and sign-off are in Revision 2 below.
+It is not signed off, and release 1.1 stays the design for integration until it is.
+
+A `make signoff` in a clone beside the project's folder, resumed in the build of release 1.1 (started at
+99df6cd and brought to 18e500d before its ECO ran; lock compared), signed both levels off again with the
+release's figures (SIGNOFF PASS `wfe_lane` 30 and `wfe` 31, setup +0.0508 ns, hold +0.0320 ns) and passed every
+own step of release 1.1 (reset, scan shift, flat timing, layout figures, TopMetal2 spacing, H-tree target). Its
+revision 2 steps, and the hand-off views, which take the top's from revision 2, failed, because that commit's
+ECO stopped on a setup miss (runs/top_eco.rst, which also says how the build was resumed). `signoff run signoff/wfe_lane.toml --record` on that build wrote the partition's release
+figures to runs/signoff.csv, whose `wfe_lane` rows had carried an earlier route's.
 
 Both levels sign off. On the release run of this flow (runs/top_floorplan2_route6.rst: `make signoff` from an
 empty build, top of commit c0c65ca), `signoff run` gives SIGNOFF PASS for `wfe_lane` (29 checks) and, for `wfe`,
@@ -46,10 +54,11 @@ runs/top_floorplan2_tree_trial.rst or in the release record:
   rows with their VDD pins on the VSS rail, which the final report's connectivity check stopped (PSM-0069).
 
 Checked beside sign-off on the release GDS: the stricter antenna deck of the kit notes (`signoff help closing`)
-marks one net's two gates at a cumulative ratio of 200.03 against 200, which the notes let stand up to 220. Of the
-kit's extra DRC parts, which `signoff run` leaves out at this size, extra1, extra2, extra3 and extra5 found no
-marker on the release GDS; extra0 and extra4, which took 2 h 10 min and 2 h 50 min on an earlier GDS with no
-marker (runs/extra_decks.rst), were stopped at a 40-minute limit and have not finished on this one.
+marks one net's two gates at a cumulative ratio of 200.03 against 200, which the notes let stand up to 220. Every
+part of the kit's extra DRC rules, which `signoff run` leaves out at this size, found no marker on the release
+GDS: extra1, extra2, extra3 and extra5 in the sign-off run's time limit, and extra0 (194 rules, 1 h 58 min) and
+extra4 (LU.c and LU.c1, 2 h 11 min) run to the end on the GDS that the sign-off of release 1.1 checked
+(runs/extra_decks.rst).
 
 ## Targets and results
 
@@ -89,27 +98,31 @@ released database unchanged. eco/rtl.patch and eco/tb.patch are applied to a cop
 eco-sources`), the copy is synthesized with the release's settings as the reference for equivalence (`make
 eco-synth`), and flow/wfe_eco/ patches the released final database: the netlist at the D pins of the changed
 registers, the 32 COLLIDED flops with their own clock and reset leaves and a splice into scan chain 2 (`make
-eco-patch`), then the changed nets routed in a scratch session with every unchanged net held as special wiring,
-spliced back, repaired, filled and streamed (`make eco-final`). `signoff/wfe_eco.toml` judges it, with the locked
+eco-patch`), then the changed nets routed in a scratch session with every unchanged net held as special wiring (a held
+signal net on a new pin's landing is routed again with them, never a clock net), spliced back, repaired, filled and streamed (`make eco-final`). `signoff/wfe_eco.toml` judges it, with the locked
 top limits, a [frozen] table against the released database and goals of at most 250 cells added and 400 nets
 rerouted. `make signoff` now builds it after release 1.1 and runs every own check on both revisions.
 
-Where it stands, at commit eb56b42 and the records after it:
+Where it stands, at commit 0c9d13c and the records after it (runs/top_eco.rst):
 
 | Item | Result | Run |
 | --- | --- | --- |
 | Specification | doc/interface.rst (Collision status), doc/plan.rst (Revision 2, with the ECO estimate), review rows E1 to E5 | |
 | Bench on the patched RTL | 14 of 14 bench items, 11 runs including `+test=collided` (E3, E4, a read in the cycle the bits change, slot reuse, stop, reset, ID); pixels_per_cycle 4.0 | `signoff run signoff/wfe_eco.toml --only bench` |
 | Mutants on the patched RTL | 26 of 30 (86.7%), control 18 of 20 (90%); coverage 99.73% lines, 99.25% branches | `--only mutants`, `--only coverage` |
-| Netlist patch | 172 cells added (32 flops), 1,053 fill cells removed under them, 0 moved, 315 nets changed; chain 2 grows by 32 | runs/top_eco_trial.rst |
-| Route of the changed nets | not converged: stopped at 491 router markers (434 shorts, mostly Metal2) | runs/top_eco_trial.rst |
-| `signoff run` on wfe_eco | not run on a routed database | |
+| Netlist patch | 174 cells added (32 flops), 0 moved; new cells on sites clear of the release's wiring, placed before the clock leaves are balanced (leaves 4.438 to 4.478 ns against the tree's mean 4.432 ns at slow); 320 nets changed; chain 2 grows by 32 | runs/top_eco.rst |
+| Equivalence | all registers proved equal to the patched RTL's synthesis (`--only equiv` on the patched database of 99df6cd), after the decode was gated as that synthesis gates it in the states the one-hot request state never reaches | runs/top_eco.rst |
+| Route of the changed nets | 0 router markers; 336 nets rerouted (320 changed and 16 held signal and reset nets on new pins' landings, no clock net); 0 antenna nets; the other 42,936 nets' wiring identical to the release's; setup +0.0508 ns at slow (the release's own worst path), hold +0.032 ns at fast (route stage's extraction); GDS written; layout figures and TopMetal2 spacing pass | runs/top_eco.rst, `make eco` at 0c9d13c in the release build (36 min) |
+| `signoff run` on wfe_eco | not run on the run of record; a scratch run of an earlier route (fc2aafc) passed every check but equiv (fixed since) and the partition's drc, lvs and levels (no run of the partition had judged the GDS it named, fixed since) | runs/top_eco.rst |
 
-Open: the route of the changed nets (its cause is not confirmed; runs/top_eco_trial.rst names the next step),
-and with it antenna, timing and fill of revision 2, `signoff run` and `--release` on wfe_eco, the own checks on
-its result and the revision 2 hand-off views. The bench treats the collision flags of the words in flight at an
-overflow as either value for 16 words, because the specification does not state them, and the case of an
-allocation and a set of one slot in the same cycle cannot be made to happen at the ports, so it is untested.
+![revision 2's routed nets in the control block](runs/wfe_eco_route.png)
+
+Open: `signoff run` and `--release` on wfe_eco, scan shift and flat timing on its result, the revision 2
+hand-off views and figures for revision 2 in the integration notes, and a
+`make signoff` that builds and signs off both revisions in one run. The bench treats the collision flags of the
+words in flight at an overflow as either value for 16 words, because the specification does not state them, and
+the case of an allocation and a set of one slot in the same cycle cannot be made to happen at the ports, so it is
+untested.
 
 ## Release 1.1
 
