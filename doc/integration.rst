@@ -486,8 +486,9 @@ its views are the ones to integrate. What changes for integration:
   release 1.1's; it has not yet run on a revision 2 result.
 - Scan chain 2 runs through the 32 COLLIDED flops, which sit in the top's
   segment between ``u_slots`` ``pending_mask[28]`` and ``slot_state[30]``,
-  so it is 32 flops longer than in release 1.1. The other chains are
-  unchanged.
+  so it is 32 flops longer than in release 1.1: 4,664 flops in the shift
+  simulation of the ECO's netlist in runs/top_eco.rst. The other chains
+  are unchanged.
 - Software that reads ID can tell the revisions apart. In release 1.1 a
   read of 0x074 answers SLVERR and a write to it SLVERR; in revision 2 the
   read returns the sticky bits with OKAY and a write is accepted and

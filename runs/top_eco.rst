@@ -214,12 +214,14 @@ eco`` (``make signoff`` runs them after ``signoff run`` on revision 2):
    layout-figures-eco: wfe hold-buffer share 2.00% (limit < 10%), H-tree layers 0 of 39 tree nets over their
      allowance, signal nets on TopMetal1 0, both levels' hold-buffer share 1.98%: LAYOUT FIGURES PASS
    tm2-spacing-eco: TM2 SPACING PASS
+   scan-sim-eco: scan flops: 18561, on chains: 18561, off chains: 0
+     chain 0: 4633 flops, chain 1: 4632, chain 2: 4664 (u_regs 32 among the top's segment), chain 3: 4632;
+     64 bits back after each chain's length; SCAN SHIFT PASS wfe (simulation 595 s)
 
 Not run on this database: ``signoff run`` and ``--release`` on
-signoff/wfe_eco.toml, flat timing (it reads the sign-off extraction), the
-hand-off views, and the reset simulation of the netlist (the reset
-simulation runs on the RTL, and passed on the patched RTL in the resumed
-``make signoff`` above).
+signoff/wfe_eco.toml, flat timing (it reads the sign-off extraction) and
+the hand-off views. The reset simulation runs on the RTL and passed on the
+patched RTL in the resumed ``make signoff`` above.
 
 .. figure:: wfe_eco_route.png
 

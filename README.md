@@ -112,12 +112,12 @@ Where it stands, at commit 0c9d13c and the records after it (runs/top_eco.rst):
 | Mutants on the patched RTL | 26 of 30 (86.7%), control 18 of 20 (90%); coverage 99.73% lines, 99.25% branches | `--only mutants`, `--only coverage` |
 | Netlist patch | 174 cells added (32 flops), 0 moved; new cells on sites clear of the release's wiring, placed before the clock leaves are balanced (leaves 4.438 to 4.478 ns against the tree's mean 4.432 ns at slow); 320 nets changed; chain 2 grows by 32 | runs/top_eco.rst |
 | Equivalence | all registers proved equal to the patched RTL's synthesis (`--only equiv` on the patched database of 99df6cd), after the decode was gated as that synthesis gates it in the states the one-hot request state never reaches | runs/top_eco.rst |
-| Route of the changed nets | 0 router markers; 336 nets rerouted (320 changed and 16 held signal and reset nets on new pins' landings, no clock net); 0 antenna nets; the other 42,936 nets' wiring identical to the release's; setup +0.0508 ns at slow (the release's own worst path), hold +0.032 ns at fast (route stage's extraction); GDS written; layout figures and TopMetal2 spacing pass | runs/top_eco.rst, `make eco` at 0c9d13c in the release build (36 min) |
+| Route of the changed nets | 0 router markers; 336 nets rerouted (320 changed and 16 held signal and reset nets on new pins' landings, no clock net); 0 antenna nets; the other 42,936 nets' wiring identical to the release's; setup +0.0508 ns at slow (the release's own worst path), hold +0.032 ns at fast (route stage's extraction); GDS written; layout figures, TopMetal2 spacing and scan shift pass (chain 2 is 4,664 flops, 32 more) | runs/top_eco.rst, `make eco` at 0c9d13c in the release build (36 min) |
 | `signoff run` on wfe_eco | not run on the run of record; a scratch run of an earlier route (fc2aafc) passed every check but equiv (fixed since) and the partition's drc, lvs and levels (no run of the partition had judged the GDS it named, fixed since) | runs/top_eco.rst |
 
 ![revision 2's routed nets in the control block](runs/wfe_eco_route.png)
 
-Open: `signoff run` and `--release` on wfe_eco, scan shift and flat timing on its result, the revision 2
+Open: `signoff run` and `--release` on wfe_eco, flat timing on its result, the revision 2
 hand-off views and figures for revision 2 in the integration notes, and a
 `make signoff` that builds and signs off both revisions in one run. The bench treats the collision flags of the
 words in flight at an overflow as either value for 16 words, because the specification does not state them, and
