@@ -82,6 +82,8 @@ handoff-lane:
 # The top's Liberty views are written with the partition's view of the same corner loaded.
 handoff-top:
 	$(call handoff_level,wfe,$(HANDOFF_TOP_ORFS),$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_GDS),$(WFE_LANE_FILES))
+	rm -rf $(HANDOFF_WORK)/wfe_release
+	mkdir -p $(HANDOFF_WORK)/wfe_release
 	$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_release_layout \
 	  VIEWS_DESIGN=wfe VIEWS_KIND=layout VIEWS_ODB=$(HANDOFF_RELEASE_ODB) VIEWS_DIR=$(HANDOFF_WORK)/wfe_release
 	cmp $(HANDOFF_WORK)/wfe_release/wfe.lef $(HANDOFF)/wfe/wfe.lef || \
