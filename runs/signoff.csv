@@ -13,6 +13,20 @@ wfe,setup_slack_ns,0.050796
 wfe,synth_cells,28618
 wfe,timed_endpoints,27315
 wfe,wire_length_um,5.22649e+06
+wfe_eco,bench_pixels_per_cycle,4
+wfe_eco,cell_area_um2,845605
+wfe_eco,core_area_um2,7.96456e+06
+wfe_eco,die_area_um2,8.35253e+06
+wfe_eco,excepted_endpoints,6455
+wfe_eco,exceptions,9
+wfe_eco,hold_slack_ns,0.031957
+wfe_eco,max_delays_ns,8.31
+wfe_eco,period_ns,8.31
+wfe_eco,power_mw,124.368
+wfe_eco,setup_slack_ns,0.050796
+wfe_eco,synth_cells,28856
+wfe_eco,timed_endpoints,27443
+wfe_eco,wire_length_um,5.26042e+06
 wfe_lane,bench_pixels_per_cycle,4
 wfe_lane,cell_area_um2,343270
 wfe_lane,core_area_um2,704089
