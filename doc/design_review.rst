@@ -286,7 +286,8 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        that still lies on a new pin's landing is routed again with the
        changed nets and listed, and a clock net never is.
      - ``signoff run signoff/wfe_eco.toml`` (frozen, routing and the
-       nets_rerouted goal), runs/top_eco.rst
+       nets_rerouted goal), runs/top_eco.rst: 0 changes on every frozen
+       item, 336 nets rerouted (at most 400), 0 router markers
    * - E2
      - The nearest clock leaf already drives eight pins. 32 more flops make
        40 loads, about 185 fF, a fanout miss and up to 0.39 ns of clock
@@ -298,7 +299,9 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        the control tap's tree, delayed to the branch mean, and reset leaves
        of their own.
      - electrical, clocks and equiv of ``signoff/wfe_eco.toml``, flat skew
-       and insertion on the ECO's database (runs/top_eco.rst)
+       and insertion on the ECO's database (runs/top_eco.rst): no pin over
+       a limit, skew 0.553 ns and insertion 4.426 ns at slow as in release
+       1.1
    * - E3
      - With a snapshot of the latest update, a restart region's bit is 1 for
        one frame only. The next update brings no flag, so the driver's
@@ -329,3 +332,5 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        proved against the new synthesis. The goals bound cells added and
        nets rerouted (Cerredo-WFE specification, section Revision 2).
      - equiv, cells_added and nets_rerouted of ``signoff/wfe_eco.toml``
+       (runs/top_eco.rst): 6,453 of 6,453 registers proved, 174 cells added
+       (at most 250), 336 nets rerouted (at most 400)

@@ -477,21 +477,36 @@ Revision 2
 
 Revision 2 adds the COLLIDED register at 0x074 and reads 0x57464502 at ID
 (Cerredo-WFE interface, section Collision status). It is an ECO on the
-released top, and it is not yet signed off: until it is, release 1.1 and
-its views are the ones to integrate. What changes for integration:
+released top; ``signoff run signoff/wfe_eco.toml`` and its ``--release``
+form pass on the ECO's routed database (runs/top_eco.rst, section Sign-off
+of the run of record). What changes for integration:
 
 - No port, pin position or outline changes, and the partition keeps its
-  release 1.1 views. ``make handoff-views`` writes the top's revision 2
-  views from the ECO's database and fails if their LEF differs from
-  release 1.1's; it has not yet run on a revision 2 result.
+  release 1.1 views. The top's LEF is unchanged: ``make handoff-views``
+  writes revision 2's LEF from the ECO's database and compares it with
+  one written from release 1.1's final database, and the two were equal
+  byte for byte on the signed-off build (runs/top_eco.rst).
+- Replace every other view of the top: ``wfe.gds``, ``wfe.v``,
+  ``wfe.pg.v``, ``wfe_c.lib`` and ``wfe_c.spef`` at each corner, and the
+  four written SDCs (``wfe_m_slow.sdc``, ``wfe_m_fast.sdc``): the netlist
+  holds 174 more cells, 336 nets are routed anew, and the SDCs are written
+  on the new netlist (the func ones list the 32 new flops' scan inputs
+  among their exception pins). The manifest gives each file's sha256.
 - Scan chain 2 runs through the 32 COLLIDED flops, which sit in the top's
   segment between ``u_slots`` ``pending_mask[28]`` and ``slot_state[30]``,
   so it is 32 flops longer than in release 1.1: 4,664 flops in the shift
-  simulation of the ECO's netlist in runs/top_eco.rst. The other chains
-  are unchanged.
+  simulation of the ECO's netlist (runs/top_eco.rst). The other chains
+  are unchanged (4,633, 4,632 and 4,632).
+- Timing at the ports is that of release 1.1. In the sign-off run of
+  revision 2 the port register skew at slow is 0.124 ns (clk) and 0.015 ns
+  (aclk) against 0.125 and 0.015 ns in release 1.1, the worst setup and
+  hold paths are the release's own (+0.0508 ns at slow, +0.0320 ns at
+  fast), and flat timing of both levels gives the release's insertion
+  (4.426 ns), skew (0.553 ns) and tap spread (12.6 ps) at slow
+  (runs/top_eco.rst).
+- Power on the workload at the typical corner is 124.37 mW against
+  124.07 mW (sign-off runs of both revisions).
 - Software that reads ID can tell the revisions apart. In release 1.1 a
   read of 0x074 answers SLVERR and a write to it SLVERR; in revision 2 the
   read returns the sticky bits with OKAY and a write is accepted and
   ignored.
-
-The ECO's route, timing and sign-off stand in runs/top_eco.rst.

@@ -2,8 +2,9 @@ Own sign-off scripts on bad inputs
 ==================================
 
 Each of the project's own scripts was run once on an input that must fail,
-at commit 02925d3 with the scripts of this record's commit. The cases are
-in tests/cases/, except the two that need a built database, named below.
+at commit 02925d3 with the scripts of this record's commit, and later
+checks at the commit that each row names. The cases are in tests/cases/,
+except those that need a built database, which the rows name.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +59,13 @@ in tests/cases/, except the two that need a built database, named below.
      - ``handoff: missing input``, ``leaves 20278 drivers with loads in
        wfe_lane not fully annotated``, ``handoff: missing input``, a make
        error each
+   * - ``make handoff-top``, revision 2's LEF against release 1.1's
+     - release 1.1's LEF written from the top's floorplan database
+       (``HANDOFF_RELEASE_ODB=.../base/2_1_floorplan.odb``) in place of its
+       final one, views of revision 2's routed database, scripts as at fbd1288, in a
+       scratch folder
+     - ``wfe.lef differ: byte 229, line 15``, ``handoff: the revision 2 LEF
+       differs from the one of release 1.1``, a make error
    * - ``scripts/check_floorplan.py``, chain pins on the north edge
      - the placed partition of the release run (commit c78cf3b), whose
        chain pins are on the east edge on Metal3

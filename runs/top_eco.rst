@@ -218,10 +218,9 @@ eco`` (``make signoff`` runs them after ``signoff run`` on revision 2):
      chain 0: 4633 flops, chain 1: 4632, chain 2: 4664 (u_regs 32 among the top's segment), chain 3: 4632;
      64 bits back after each chain's length; SCAN SHIFT PASS wfe (simulation 595 s)
 
-Not run on this database: ``signoff run`` and ``--release`` on
-signoff/wfe_eco.toml, flat timing (it reads the sign-off extraction) and
-the hand-off views. The reset simulation runs on the RTL and passed on the
-patched RTL in the resumed ``make signoff`` above.
+``signoff run``, flat timing and the hand-off views on this database
+follow in the next section. The reset simulation runs on the RTL and
+passed on the patched RTL in the resumed ``make signoff`` above.
 
 .. figure:: wfe_eco_route.png
 
@@ -229,3 +228,128 @@ patched RTL in the resumed ``make signoff`` above.
    in y) from ``make eco-picture``: the 336 nets that the ECO routed in
    green and its 174 new cells highlighted, over the placed cells; other
    nets, supplies and fill are hidden.
+
+Sign-off of the run of record
+-----------------------------
+
+``signoff run`` on signoff/wfe_eco.toml judged the ECO's final database
+and GDS of the run of record, in the same release build, with the
+clone at c862d66 (records only after 0c9d13c), 6 cores. The first run
+(``make signoff-eco``, 29 min 30 s) passed every check but the record,
+which waits for a committed row; ``--record`` then wrote the 14 figures
+(96d3198), and ``--release`` ran on the same database at 96d3198:
+
+.. code-block:: text
+
+   make signoff-eco:  SIGNOFF FAIL wfe_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+                      error run: runs/signoff.csv has no row for wfe_eco: run once with --record, and commit it
+   --record:          SIGNOFF PASS wfe_eco: 31 passed; not applicable: rebuilt, faults, record (30 min 26 s)
+   --release:         SIGNOFF PASS wfe_eco: 32 passed; not applicable: rebuilt, faults (33 min 12 s)
+
+What ``signoff`` reports of the ECO itself:
+
+.. code-block:: text
+
+   frozen       outline, pins, pin_order, ports, placement, clock_tree, layer/TopMetal1, layer/TopMetal2: 0 changes each
+                note: clock_tree: frozen.except allows 36 changes
+   goals        cells_added 174 (at most 250), nets_rerouted 336 (at most 400)
+   figures      cells_added 174, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 336
+   equiv        6453 of 6453 registers' next states, 124 of 124 outputs, 3668 of 3668 macro inputs proved equal
+                to the synthesised netlist (scan_en = 0, test_mode = 0)
+   routing      0 of 43270 signal nets open, 0 violations, 0 shorts
+   antenna      0 nets break an antenna rule
+   drc          ran 590 KLayout rules (main decks), 0 markers; the partition and SRAM as black boxes
+   lvs          compared 599884 instances, 43862 nets and 279 ports; 0 opens, 0 shorts
+   levels       wfe_lane: the partition's own run says PASS
+
+The ECO adds 36 cells to the clock tree, the 32 COLLIDED flops and their
+four clock leaves, and the except list names them all. ``cells_removed`` counts no
+filler cell: the 1,070 fill cells that the patch took out from under the
+new cells are not in it.
+
+Release 1.1 against revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 as runs/top_floorplan2_route6.rst gives it (the same figures
+came from ``signoff run signoff/wfe.toml`` again in this build), and
+revision 2 from the ``--record`` run above; flat figures from ``make
+flat-timing`` and ``make flat-timing-eco`` in the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Revision 2
+   * - Cells synthesized (logic cells)
+     - 28,618 (26,579)
+     - 28,856 (26,770)
+   * - Registers
+     - 6,421
+     - 6,453
+   * - Placed cells
+     - 44,265
+     - 44,439
+   * - Cell area, utilization
+     - 842,001 um2, 70.38%
+     - 845,605 um2, 70.42%
+   * - Wire, vias
+     - 5,226,489 um, 348,586
+     - 5,260,420 um, 352,648
+   * - Setup at slow, func
+     - +0.0508 ns (u_inbuf1 A_DOUT[58] to out_data[122])
+     - +0.0508 ns (the same path)
+   * - Hold at fast, func
+     - +0.0320 ns (u_inbuf1 A_DIN[62])
+     - +0.0320 ns (the same path)
+   * - Setup at typical, func
+     - +2.0173 ns
+     - +2.0187 ns
+   * - Port register skew at slow, clk / aclk
+     - 0.125 / 0.015 ns
+     - 0.124 / 0.015 ns
+   * - Clock arrival at slow (top registers' mean)
+     - 3.893 ns
+     - 3.892 ns
+   * - Worst slew, capacitance
+     - 0.466 ns of 0.595 (SRAM A_DIN[1]), 287.8 fF of 300
+     - the same pins and values
+   * - Power (workload, typical)
+     - 124.07 mW
+     - 124.37 mW
+   * - IR drop VDD / VSS
+     - 0.115% / 0.134%
+     - 0.115% / 0.134%
+   * - Timed endpoints
+     - 27,315
+     - 27,443
+   * - Router markers, DRC markers, antenna nets
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Flat: setup slow, hold fast, recovery slow
+     - +0.0508, +0.0320, +0.2591 ns
+     - +0.0508, +0.0320, +0.2595 ns
+   * - Flat: insertion, skew at slow, tap spread
+     - 4.426 ns, 0.553 ns, 12.6 ps
+     - 4.426 ns, 0.553 ns, 12.6 ps
+
+The ECO's paths set none of the worst figures: every worst path and pin is
+the release's. The COLLIDED flops' clock arrivals lie inside the release's
+range at every corner, since flat insertion and skew are unchanged.
+
+Own checks and views on the signed-off database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   flat-timing-eco    FLAT TIMING PASS (142 s, 4 sessions at a time; 18,642 sinks, 6,510 at the top)
+   handoff-views      both levels' views and MANIFEST.txt; revision 2's wfe.lef equal to release 1.1's (cmp)
+   layout-figures-eco LAYOUT FIGURES PASS   (section above, on the same database)
+   tm2-spacing-eco    TM2 SPACING PASS      (section above)
+   scan-sim-eco       SCAN SHIFT PASS wfe   (section above)
+
+The first ``make handoff-views`` on revision 2 stopped before the LEF
+comparison: write_views.tcl could not open the work folder of release
+1.1's LEF, which nothing made (fbd1288 makes it). The comparison was then
+seen to fail on a LEF written from the top's floorplan database
+(runs/own_checks.rst).
