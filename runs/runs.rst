@@ -242,14 +242,14 @@ overflow and DRC are not reached before routing, so those columns say so.
      - release 1.1 plus 172 cells
    * - `top_eco <top_eco.rst>`_
      - wfe revision 2 (ECO on release 1.1)
-     - 0c9d13c (make eco in the release build; trials from b94e9d4)
-     - GDS, route stage's timing; signoff run not yet
-     - +0.0508 (route stage's extraction, the release's own path)
-     - 0
-     - +0.032 at fast
+     - 0c9d13c (make eco in the release build; trials from b94e9d4); sign-off at c862d66 and 96d3198
+     - GDS, full sign-off run: SIGNOFF PASS wfe_eco (31 checks; 32 with --release and the record)
+     - +0.0508 (sign-off, the release's own path)
+     - 0 (sign-off)
+     - +0.0320 at fast
      - not reported (detailed route only)
-     - 0 router markers; 0 antenna nets
-     - release 1.1 plus 174 cells
+     - 0 router markers; DRC main decks 0; LVS clean; 0 antenna nets
+     - 845,605 (sign-off cell area; release 1.1 plus 174 cells)
    * - `extra_decks <extra_decks.rst>`_ (release 1.1)
      - wfe
      - the GDS of the release 1.1 sign-off (d3665e6, rebuilt)

@@ -15,20 +15,22 @@ Runs are recorded in [runs/](runs/).
 
 ## Status
 
-Release 1.1 (revision 1) is the signed-off design. Revision 2, the collision status ECO (COLLIDED at 0x074, ID
-0x57464502; doc/plan.rst, section Revision 2), is specified, patched and verified in RTL, and its ECO on the
-released top is proved equivalent to the patched RTL's synthesis; its route and sign-off are in Revision 2 below.
-It is not signed off, and release 1.1 stays the design for integration until it is.
+Revision 2, the collision status ECO (COLLIDED at 0x074, ID 0x57464502; doc/plan.rst, section Revision 2), signs
+off on the ECO's routed database: `signoff run signoff/wfe_eco.toml` gives SIGNOFF PASS `wfe_eco` (31 checks), and
+with its record row and `--release` SIGNOFF PASS (32 checks, runs/top_eco.rst, section Sign-off of the run of
+record). Every own check of revision 2 passes on that database: flat timing of both levels, scan shift through
+every chain, layout figures, TopMetal2 spacing and the hand-off views, whose top LEF equals release 1.1's; the
+four-state reset simulation passes on the patched RTL. The ECO ran in the build of release 1.1, resumed in a clone
+beside the project's folder (lock compared; runs/top_eco.rst says how it was resumed), so `make signoff` from an
+empty build, which builds and signs off both revisions in one run, is still to make release 1.2 (Revision 2
+below). Until it does, release 1.1 stays the design for integration.
 
-A `make signoff` in a clone beside the project's folder, resumed in the build of release 1.1 (started at
-99df6cd and brought to 18e500d before its ECO ran; lock compared), signed both levels off again with the
-release's figures (SIGNOFF PASS `wfe_lane` 30 and `wfe` 31, setup +0.0508 ns, hold +0.0320 ns) and passed every
-own step of release 1.1 (reset, scan shift, flat timing, layout figures, TopMetal2 spacing, H-tree target). Its
-revision 2 steps, and the hand-off views, which take the top's from revision 2, failed, because that commit's
-ECO stopped on a setup miss (runs/top_eco.rst, which also says how the build was resumed). `signoff run signoff/wfe_lane.toml --record` on that build wrote the partition's release
-figures to runs/signoff.csv, whose `wfe_lane` rows had carried an earlier route's.
+In that resumed build, `make signoff` signed both levels of release 1.1 off again with the release's figures
+(SIGNOFF PASS `wfe_lane` 30 and `wfe` 31, setup +0.0508 ns, hold +0.0320 ns) and passed every own step of
+release 1.1 (reset, scan shift, flat timing, layout figures, TopMetal2 spacing, H-tree target), and
+`signoff run signoff/wfe_lane.toml --record` wrote the partition's release figures to runs/signoff.csv.
 
-Both levels sign off. On the release run of this flow (runs/top_floorplan2_route6.rst: `make signoff` from an
+Release 1.1 signs off at both levels. On the release run of this flow (runs/top_floorplan2_route6.rst: `make signoff` from an
 empty build, top of commit c0c65ca), `signoff run` gives SIGNOFF PASS for `wfe_lane` (29 checks) and, for `wfe`,
 passes every check at every mode and corner: setup +0.051 ns at slow, hold +0.032 ns at fast, electrical (slew,
 capacitance and fanout), clocks, antennas, routing, DRC with the kit's main decks, LVS, IR drop and the rest. Its
@@ -103,26 +105,50 @@ signal net on a new pin's landing is routed again with them, never a clock net),
 top limits, a [frozen] table against the released database and goals of at most 250 cells added and 400 nets
 rerouted. `make signoff` now builds it after release 1.1 and runs every own check on both revisions.
 
-Where it stands, at commit 0c9d13c and the records after it (runs/top_eco.rst):
+Where it stands: the ECO of commit 0c9d13c (`make eco` in the resumed build of release 1.1, 36 min), judged at
+c862d66 and 96d3198, which change records and the hand-off script only (runs/top_eco.rst):
 
 | Item | Result | Run |
 | --- | --- | --- |
 | Specification | doc/interface.rst (Collision status), doc/plan.rst (Revision 2, with the ECO estimate), review rows E1 to E5 | |
-| Bench on the patched RTL | 14 of 14 bench items, 11 runs including `+test=collided` (E3, E4, a read in the cycle the bits change, slot reuse, stop, reset, ID); pixels_per_cycle 4.0 | `signoff run signoff/wfe_eco.toml --only bench` |
-| Mutants on the patched RTL | 26 of 30 (86.7%), control 18 of 20 (90%); coverage 99.73% lines, 99.25% branches | `--only mutants`, `--only coverage` |
-| Netlist patch | 174 cells added (32 flops), 0 moved; new cells on sites clear of the release's wiring, placed before the clock leaves are balanced (leaves 4.438 to 4.478 ns against the tree's mean 4.432 ns at slow); 320 nets changed; chain 2 grows by 32 | runs/top_eco.rst |
-| Equivalence | all registers proved equal to the patched RTL's synthesis (`--only equiv` on the patched database of 99df6cd), after the decode was gated as that synthesis gates it in the states the one-hot request state never reaches | runs/top_eco.rst |
-| Route of the changed nets | 0 router markers; 336 nets rerouted (320 changed and 16 held signal and reset nets on new pins' landings, no clock net); 0 antenna nets; the other 42,936 nets' wiring identical to the release's; setup +0.0508 ns at slow (the release's own worst path), hold +0.032 ns at fast (route stage's extraction); GDS written; layout figures, TopMetal2 spacing and scan shift pass (chain 2 is 4,664 flops, 32 more) | runs/top_eco.rst, `make eco` at 0c9d13c in the release build (36 min) |
-| `signoff run` on wfe_eco | not run on the run of record; a scratch run of an earlier route (fc2aafc) passed every check but equiv (fixed since) and the partition's drc, lvs and levels (no run of the partition had judged the GDS it named, fixed since) | runs/top_eco.rst |
+| Bench on the patched RTL | 14 of 14 bench items, 11 runs including `+test=collided` (E3, E4, a read in the cycle the bits change, slot reuse, stop, reset, ID); pixels_per_cycle 4.0 | `signoff run signoff/wfe_eco.toml` |
+| Mutants on the patched RTL | 26 of 30 (86.7%), control 18 of 20 (90%); coverage 99.73% lines, 99.25% branches | `signoff run signoff/wfe_eco.toml` |
+| Netlist patch | 174 cells added (32 flops), none moved or removed (1,070 fill cells taken out under the new cells); new cells on sites clear of the release's wiring, placed before the clock leaves are balanced; 320 nets changed; chain 2 grows by 32 | `make eco` |
+| Equivalence | 6,453 of 6,453 registers and 124 of 124 outputs proved equal to the patched RTL's synthesis | `signoff run signoff/wfe_eco.toml` |
+| Route of the changed nets | 336 nets rerouted (320 changed and 16 held signal and reset nets on new pins' landings, no clock net), 0 router markers, 0 antenna nets; the other 42,936 nets' wiring identical to the release's | `make eco` |
+| Frozen against release 1.1 | 0 changes to outline, pins, pin order, ports, placement, clock tree (apart from the 32 new flops and their 4 leaves, which its except list names), TopMetal1 and TopMetal2 | `signoff run signoff/wfe_eco.toml` |
+| Sign-off | SIGNOFF PASS `wfe_eco` 31; with the record row and `--release`, 32 | runs/top_eco.rst |
 
-![revision 2's routed nets in the control block](runs/wfe_eco_route.png)
+![revision 2's routed nets and new cells in the control block](runs/wfe_eco_route.png)
 
-Open: `signoff run` and `--release` on wfe_eco, flat timing on its result, the revision 2
-hand-off views and figures for revision 2 in the integration notes, and a
-`make signoff` that builds and signs off both revisions in one run. The bench treats the collision flags of the
-words in flight at an overflow as either value for 16 words, because the specification does not state them, and
-the case of an allocation and a set of one slot in the same cycle cannot be made to happen at the ports, so it is
-untested.
+Revision 2 against the targets (`signoff run signoff/wfe_eco.toml --record` and the own checks, on the database
+above; the partition is release 1.1's):
+
+| Target | Specification | Revision 2 |
+| --- | --- | --- |
+| Clock | 120.3 MHz (8.31 ns), setup at slow with 5% OCV | wfe +0.0508 ns, the release's path (u_inbuf1 A_DOUT[58] to out_data[122]); wfe_lane +0.048 ns |
+| Hold, both levels | met at slow and fast, both modes | wfe +0.0320 ns at fast, the release's path; wfe_lane +0.052 ns |
+| Hold on partition hops, budgets | met in both modes, in all four placements | FLAT TIMING PASS, both modes, every corner (worst hop +0.149 ns, u_lane0 lane_out at fast) |
+| ECO size (the specification's revision 2 goals) | at most about 250 cells added and 400 nets rerouted | 174 cells added, 336 nets rerouted |
+| Throughput | 4 pixels per cycle | 4.0 (workload run) |
+| Mutants caught | 85%, 70% in control | 86.7% and 90% (patched copy) |
+| Cells | 83,000 in all | 14,107 per partition, 28,856 top, 85,284 in all |
+| Insertion delay, skew, tap spread | at most 5.1 ns, within 0.7 ns, within 150 ps | 4.426 ns, 0.553 ns, 12.6 ps at slow (flat; 5.9 ps at fast) |
+| Hold buffers | under 10% of cell area | wfe 2.00%, both levels 1.98% |
+| Static IR drop | 3% per rail (1.5% partition, 1.5% top) | wfe 0.115% VDD, 0.134% VSS; wfe_lane 0.13% |
+| TopMetal2 spacing | 5 um beside wide lines | 0 markers on the top's GDS |
+| Electrical | slew, capacitance and fanout | no pin over at any corner; the release's worst pins |
+| H-tree layers | tree nets within their allowance below Metal5 | 0 of 39 over; no signal net on TopMetal1 |
+| Scan shift | every chain | 4 chains of 4,633, 4,632, 4,664 and 4,632 flops through both levels (SCAN SHIFT PASS) |
+| Reset, four-state | no control output unknown after reset | TOP RESET PASS on the patched RTL |
+
+Power on the workload at the typical corner is 124.37 mW (124.07 mW in release 1.1).
+
+Open: release 1.2 is made by `make signoff` from an empty build in a fresh clone, which builds the partition, the
+release 1.1 top and the ECO and signs all three off with every own check; it has not finished. The bench treats the
+collision flags of the words in flight at an overflow as either value for 16 words, because the specification does
+not state them, and the case of an allocation and a set of one slot in the same cycle cannot be made to happen at
+the ports, so it is untested.
 
 ## Release 1.1
 
@@ -141,8 +167,8 @@ The release ran in a clone outside the project's usual folder, where `signoff` f
 commit. `make signoff` from an empty build in a fresh clone of d3665e6 beside the project's folder, where the lock
 is compared, reproduced every figure of that run with SIGNOFF PASS for `wfe` (31 checks, lock included) and
 `wfe_lane` (30) (runs/top_floorplan2_route6.rst, section Made again from the release commit). `signoff run --release` leaves
-the kit's extra DRC rules out at this size; four of their six parts found no marker on the release GDS, and the
-other two did not finish (Status). The hand-off views, the H-tree target and the flat timing reports in `build/`
+the kit's extra DRC rules out at this size; each of their six parts, run beside it, found no marker on the release
+GDS (Status). The hand-off views, the H-tree target and the flat timing reports in `build/`
 come from that run, and `make signoff` rebuilds them from a checkout of the release.
 
 ## Release 1.0
