@@ -93,3 +93,70 @@ extra rule of the kit found no marker on the layout of release 1.1. A
 single run of the kit's whole maximal deck in deep mode on three threads
 had not finished after 2 h 40 min on the same layout and was stopped; it
 was not run again.
+
+Revision 2
+----------
+
+Revision 2's sign-off leaves the extra rules out as release 1.1's does
+(``decks.extra_rules`` false), so all six parts ran here with no time
+limit on the GDS that ``signoff run signoff/wfe_eco.toml`` checked:
+``build/signoff/wfe_eco/drc/checked.gds`` of the ECO at 0c9d13c in the
+resumed release build (sha256
+``f2d0e74e894e748f3829f7296426f73e44c48c3516ddd29d8ed128ce600868b3``).
+Each ran with the sign-off run's command line for the part (KLayout batch
+mode, flat, one thread), all six at once at a low priority beside other
+runs, so their times are longer than on an idle machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Run time
+     - Peak memory
+     - Markers
+   * - extra0
+     - 194
+     - 2 h 7 min
+     - 8.5 GB
+     - 0
+   * - extra1
+     - LU.a
+     - 45 min
+     - 3.5 GB
+     - 0
+   * - extra2
+     - LU.d
+     - 17 min
+     - 3.5 GB
+     - 0
+   * - extra3
+     - LU.d1
+     - 18 min
+     - 3.7 GB
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - 2 h 22 min
+     - 3.4 GB
+     - 0
+   * - extra5
+     - 93 (metal, via, fill and slot rules)
+     - 14 min
+     - 3.7 GB
+     - 0
+
+.. code-block:: text
+
+   extra0: Number of DRC errors for maximum rule set: 0
+   extra1: Rule LU.a: 0 error(s)
+   extra2: Rule LU.d: 0 error(s)
+   extra3: Rule LU.d1: 0 error(s)
+   extra4: Rule LU.c: 0 error(s)
+   extra4: Rule LU.c1: 0 error(s)
+   extra5: Number of DRC errors for maximum rule set: 0
+
+Every report (``.lyrdb``) holds no item. The ECO's GDS built by ``make
+signoff`` from an empty build in a fresh clone is the same layout:
+``strmcmp`` finds no difference between the two, object by object (and
+does report 16,919 lines of differences against release 1.1's GDS).

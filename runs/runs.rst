@@ -260,3 +260,13 @@ overflow and DRC are not reached before routing, so those columns say so.
      - not run
      - 0 markers
      - not run
+   * - `extra_decks <extra_decks.rst>`_ (revision 2)
+     - wfe revision 2
+     - the GDS of revision 2's sign-off (0c9d13c)
+     - the kit's extra DRC rules, all six parts
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers
+     - not run
