@@ -353,3 +353,32 @@ comparison: write_views.tcl could not open the work folder of release
 1.1's LEF, which nothing made (fbd1288 makes it). The comparison was then
 seen to fail on a LEF written from the top's floorplan database
 (runs/own_checks.rst).
+
+The run that decides
+--------------------
+
+``make signoff`` from an empty build in a fresh clone beside the project's
+folder (lock compared) ran in 4 h 24 min on 15 cores. It started at
+c862d66 and the clone was brought to 96d3198 while the top routed, so
+that the record row and the hand-off fix were in place before the steps
+that read them (no flow input of the partition, the top or the ECO
+changed). Its summary:
+
+.. code-block:: text
+
+   signoff-lane: pass (SIGNOFF PASS wfe_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults)
+   signoff-top: pass (SIGNOFF PASS wfe: 31 passed; not applicable: frozen, rebuilt, faults)
+   eco: pass
+   signoff-eco: pass (SIGNOFF PASS wfe_eco: 32 passed; not applicable: rebuilt, faults)
+   reset-sim, reset-sim-eco, scan-sim, scan-sim-eco: pass
+   flat-timing, flat-timing-eco: pass (FLAT TIMING PASS)
+   layout-figures, layout-figures-eco: pass (LAYOUT FIGURES PASS)
+   eco-picture, tm2-spacing, tm2-spacing-eco, top-htree, handoff-views: pass
+
+The figures are those of the sections above: the top's sign-off gave
+setup +0.0508 ns, hold +0.0320 ns, wire 5.2265 m and 124.07 mW, and the
+ECO's log the same 174 cells, 33 markers then 0, and the same slack. Both
+final DEFs are identical to the resumed build's, and ``strmcmp`` finds
+the ECO's GDS the same layout. ``signoff run --release`` on wfe_eco ran on
+the resumed build's database (SIGNOFF PASS, 32 checks, above), not again
+on this one.

@@ -15,15 +15,15 @@ Runs are recorded in [runs/](runs/).
 
 ## Status
 
-Revision 2, the collision status ECO (COLLIDED at 0x074, ID 0x57464502; doc/plan.rst, section Revision 2), signs
-off on the ECO's routed database: `signoff run signoff/wfe_eco.toml` gives SIGNOFF PASS `wfe_eco` (31 checks), and
-with its record row and `--release` SIGNOFF PASS (32 checks, runs/top_eco.rst, section Sign-off of the run of
-record). Every own check of revision 2 passes on that database: flat timing of both levels, scan shift through
-every chain, layout figures, TopMetal2 spacing and the hand-off views, whose top LEF equals release 1.1's; the
-four-state reset simulation passes on the patched RTL. The ECO ran in the build of release 1.1, resumed in a clone
-beside the project's folder (lock compared; runs/top_eco.rst says how it was resumed), so `make signoff` from an
-empty build, which builds and signs off both revisions in one run, is still to make release 1.2 (Revision 2
-below). Until it does, release 1.1 stays the design for integration.
+Release 1.2 (revision 2, the collision status ECO: COLLIDED at 0x074, ID 0x57464502; doc/plan.rst, section
+Revision 2) is signed off (Release 1.2 below). `make signoff` from an empty build in a fresh clone beside the project's folder (lock
+compared; 4 h 24 min, started at c862d66 and brought to 96d3198 during the run, records and the hand-off script
+only) built the partition, the release 1.1 top and the ECO on it, gave SIGNOFF PASS for `wfe_lane` (30 checks),
+`wfe` (31) and `wfe_eco` (32, with its record row), and passed every own step on both revisions (runs/top_eco.rst,
+section The run that decides). `signoff run signoff/wfe_eco.toml --release` gave SIGNOFF PASS (32 checks) on the
+same ECO database in the resumed release build, whose final DEFs and ECO GDS are identical to that run's. The
+kit's six extra DRC parts found no marker on revision 2's GDS (runs/extra_decks.rst). Release 1.1 stays signed off;
+its views are replaced as doc/integration.rst, section Revision 2, says.
 
 In that resumed build, `make signoff` signed both levels of release 1.1 off again with the release's figures
 (SIGNOFF PASS `wfe_lane` 30 and `wfe` 31, setup +0.0508 ns, hold +0.0320 ns) and passed every own step of
@@ -93,7 +93,7 @@ commit c0c65ca),
 and "floorplan2" is runs/top_floorplan2.rst (commit c7be912). The same figures for the earlier routes are in
 runs/runs.rst.
 
-## Revision 2
+## Release 1.2 (revision 2)
 
 Revision 2 is made as an ECO on the released top, so that rtl/, tb/ and the flow scripts of release 1.1 build the
 released database unchanged. eco/rtl.patch and eco/tb.patch are applied to a copy in build/eco (`make
@@ -105,7 +105,8 @@ signal net on a new pin's landing is routed again with them, never a clock net),
 top limits, a [frozen] table against the released database and goals of at most 250 cells added and 400 nets
 rerouted. `make signoff` now builds it after release 1.1 and runs every own check on both revisions.
 
-Where it stands: the ECO of commit 0c9d13c (`make eco` in the resumed build of release 1.1, 36 min), judged at
+Release 1.2 is commit 96d3198, at which the run that decides ended, with the records that follow it, which change
+no flow input. The ECO of commit 0c9d13c (`make eco` in the resumed build of release 1.1, 36 min), judged at
 c862d66 and 96d3198, which change records and the hand-off script only (runs/top_eco.rst):
 
 | Item | Result | Run |
@@ -144,11 +145,9 @@ above; the partition is release 1.1's):
 
 Power on the workload at the typical corner is 124.37 mW (124.07 mW in release 1.1).
 
-Open: release 1.2 is made by `make signoff` from an empty build in a fresh clone, which builds the partition, the
-release 1.1 top and the ECO and signs all three off with every own check; it has not finished. The bench treats the
-collision flags of the words in flight at an overflow as either value for 16 words, because the specification does
-not state them, and the case of an allocation and a set of one slot in the same cycle cannot be made to happen at
-the ports, so it is untested.
+The bench treats the collision flags of the words in flight at an overflow as either value for 16 words, because
+the specification does not state them, and the case of an allocation and a set of one slot in the same cycle cannot
+be made to happen at the ports, so it is untested.
 
 ## Release 1.1
 
