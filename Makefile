@@ -14,23 +14,20 @@ SIGNOFF_JOBS ?= 5
 # Checks that CI runs on every landing
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test ci-flow ci-bench ci-bench-wfe ci-bench-lane ci-bench-eco ci-early
+.PHONY: test ci-flow ci-bench ci-bench-wfe ci-bench-lane ci-early
 
 # CI: the bench and its mutants at both levels, the partition through global placement with its
-# checks, the early constraint checks of both levels and the four-state reset simulation, and the bench of
-# revision 2 on its patched copy. make -j4 test runs them side by side.
+# checks, the early constraint checks of both levels and the four-state reset simulation. make -j4 test runs
+# them side by side.
 test: ci-bench ci-flow ci-early reset-sim
 
-ci-bench: ci-bench-wfe ci-bench-lane ci-bench-eco
+ci-bench: ci-bench-wfe ci-bench-lane
 
 ci-bench-wfe:
 	signoff run signoff/wfe.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe.ci
 
 ci-bench-lane:
 	signoff run signoff/wfe_lane.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane.ci
-
-ci-bench-eco: eco-sources
-	signoff run signoff/wfe_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_eco.ci
 
 ci-flow: lane-place
 
@@ -45,20 +42,14 @@ include flow/wfe_lane/rules.mk
 include scripts/scan_shift.mk scripts/flat_timing.mk scripts/layout_figures.mk
 include flow/wfe/htree.mk scripts/handoff.mk
 
-# Revision 2, the collision status ECO on the released top
-include eco/eco.mk scripts/eco_checks.mk
--include flow/wfe_eco/rules.mk flow/wfe_eco/route.mk
-
 # Full sign-off
-# Rebuilds the partition to GDS and its views, then the release 1.1 top to GDS while the partition's sign-off
-# runs beside it, then revision 2 (the ECO on that top) while the top's sign-off runs, then signoff on revision 2
-# with every check, mode and corner, and the project's own scripts on both revisions. Every step runs even when
-# an earlier check fails, so that one run lists every miss; the target fails if any did. Results:
+# Rebuilds the partition to GDS and its views, then the top to GDS while the partition's sign-off runs beside
+# it, then the top's sign-off with every check, mode and corner, and the project's own scripts. Every step runs
+# even when an earlier check fails, so that one run lists every miss; the target fails if any did. Results:
 # build/signoff/summary.txt.
-SIGNOFF_STEPS = signoff-eco reset-sim reset-sim-eco scan-sim scan-sim-eco flat-timing flat-timing-eco \
-  layout-figures layout-figures-eco eco-picture tm2-spacing tm2-spacing-eco top-htree handoff-views
+SIGNOFF_STEPS = signoff-top reset-sim scan-sim flat-timing layout-figures tm2-spacing top-htree handoff-views
 
-.PHONY: signoff signoff-build signoff-lane signoff-top eco
+.PHONY: signoff signoff-build signoff-lane signoff-top
 signoff:
 	$(MAKE) --no-print-directory lane-place LANE_VARIANT=$(LANE_ROUTE_VARIANT)
 	$(MAKE) --no-print-directory lane-views
@@ -69,24 +60,11 @@ signoff:
 	if [ "$$(cat $(SIGNOFF_OUT)/signoff-lane.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
 	echo "signoff-lane: $$result ($$(tail -1 $(SIGNOFF_OUT)/signoff-lane.log))" | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	test $$built = 0
-	@( $(MAKE) --no-print-directory signoff-top > $(SIGNOFF_OUT)/signoff-top.log 2>&1; \
-	  echo $$? > $(SIGNOFF_OUT)/signoff-top.status ) & \
-	$(MAKE) --no-print-directory eco > $(SIGNOFF_OUT)/eco.log 2>&1; built=$$?; wait; \
-	if [ "$$(cat $(SIGNOFF_OUT)/signoff-top.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
-	echo "signoff-top: $$result ($$(tail -1 $(SIGNOFF_OUT)/signoff-top.log))" | tee -a $(SIGNOFF_OUT)/summary.txt; \
-	if [ $$built = 0 ]; then result=pass; else result=FAIL; fi; \
-	echo "eco: $$result ($$(tail -1 $(SIGNOFF_OUT)/eco.log))" | tee -a $(SIGNOFF_OUT)/summary.txt
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
 	  echo "$$step: $$result ($$(tail -1 $(SIGNOFF_OUT)/$$step.log))" | tee -a $(SIGNOFF_OUT)/summary.txt; \
 	done; \
 	! grep -q ': FAIL' $(SIGNOFF_OUT)/summary.txt
-
-# Revision 2 on the released top's final database: the patched RTL's synthesis (the reference for equivalence),
-# the netlist, placement and tree change, then the route of the changed nets, fill and GDS
-eco: eco-synth
-	$(MAKE) --no-print-directory eco-patch
-	$(MAKE) --no-print-directory eco-final
 
 signoff-lane:
 	signoff run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane

@@ -57,7 +57,8 @@
       "+test=errors",
       "+test=axi",
       "+test=reset_mid",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=collided"
     ]
   },
   "spec": "doc/interface.rst",

@@ -194,6 +194,9 @@ module wfe
   logic [SLOT_BITS-1:0] submit_slot;
   logic [NUM_SLOTS-1:0] done_set;
   logic [NUM_SLOTS-1:0] slot_busy;
+  logic                 collect_done;
+  logic [NUM_SLOTS-1:0] collision_flags;
+  logic [NUM_SLOTS-1:0] allocate_mask;
   logic                 slot_read_request;
   logic [SLOT_BITS-1:0] slot_read_index;
   logic                 slot_read_done;
@@ -269,6 +272,9 @@ module wfe
     .slot_read_policy(slot_policy),
     .slot_read_frame(slot_frame),
     .slot_read_length(slot_length),
+    .collect_done(collect_done),
+    .collision_flags(collision_flags),
+    .allocate_mask(allocate_mask),
     .wave_request(wave_request),
     .wave_write(wave_write),
     .wave_mode(wave_mode),
@@ -321,6 +327,9 @@ module wfe
     .chain_start_data(chain_start_data),
     .chain_end_valid(chain_end_valid),
     .chain_end_data(chain_end_data),
+    .collect_done(collect_done),
+    .collision_flags(collision_flags),
+    .allocate_mask(allocate_mask),
     .tables_start(tables_start),
     .pending_mask(pending_mask),
     .active_mask(active_mask),

@@ -42,6 +42,11 @@ module wfe_slots
   input  logic                  chain_end_valid,
   input  logic [31:0]           chain_end_data,
 
+  // Collision status
+  output logic                  collect_done,
+  output logic [NUM_SLOTS-1:0]  collision_flags,
+  output logic [NUM_SLOTS-1:0]  allocate_mask,
+
   // Table builder
   output logic                  tables_start,
   output logic [NUM_SLOTS-1:0]  pending_mask,
@@ -478,6 +483,12 @@ module wfe_slots
       end
     end
   end
+
+  // Collision status
+  // The flags are complete in the decide cycle and change again only when the next frame's chain returns.
+  assign collect_done = work_state == WORK_DECIDE;
+  assign collision_flags = collision;
+  assign allocate_mask = load_entry;
 
   // Status outputs
   logic [7:0] mode_used;

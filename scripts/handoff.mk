@@ -19,15 +19,11 @@ HANDOFF_LANE_ODB = $(LANE_ROUTE_RESULTS)/6_final.odb
 HANDOFF_LANE_GDS = $(LANE_ROUTE_RESULTS)/6_final.gds
 HANDOFF_LANE_ORFS = $(patsubst NUM_CORES=%,NUM_CORES=$(HANDOFF_CORES),$(LANE_ROUTE_ORFS))
 
-# The top's views are revision 2's, written from the ECO's database and its sign-off extraction
-HANDOFF_TOP_ODB = $(ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_GDS = $(ECO_RESULTS)/6_final.gds
-HANDOFF_TOP_SIGNOFF = wfe_eco
-HANDOFF_RELEASE_ODB = $(WFE_RESULTS)/6_final.odb
-handoff_signoff = $(if $(filter wfe,$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
+HANDOFF_TOP_ODB = $(WFE_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS = $(WFE_RESULTS)/6_final.gds
 HANDOFF_TOP_ORFS = $(patsubst NUM_CORES=%,NUM_CORES=$(HANDOFF_CORES),$(WFE_ORFS))
 
-HANDOFF_SPEF = $(SIGNOFF_OUT)/$(call handoff_signoff,$(1))/parasitics/$(2).spef
+HANDOFF_SPEF = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 HANDOFF_SPEFS = $(foreach view,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(1),$(word 2,$(subst :, ,$(view)))))
 
 # Views of one level: $(1) design, $(2) ORFS command, $(3) final database, $(4) its GDS, $(5) other views to read
@@ -82,12 +78,6 @@ handoff-lane:
 # The top's Liberty views are written with the partition's view of the same corner loaded.
 handoff-top:
 	$(call handoff_level,wfe,$(HANDOFF_TOP_ORFS),$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_GDS),$(WFE_LANE_FILES))
-	rm -rf $(HANDOFF_WORK)/wfe_release
-	mkdir -p $(HANDOFF_WORK)/wfe_release
-	$(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPT) RUN_LOG_NAME_STEM=handoff_release_layout \
-	  VIEWS_DESIGN=wfe VIEWS_KIND=layout VIEWS_ODB=$(HANDOFF_RELEASE_ODB) VIEWS_DIR=$(HANDOFF_WORK)/wfe_release
-	cmp $(HANDOFF_WORK)/wfe_release/wfe.lef $(HANDOFF)/wfe/wfe.lef || \
-	  { echo "handoff: the revision 2 LEF differs from the one of release 1.1"; exit 1; }
 
 # Manifest
 # One line a file: its name, size in bytes, sha256 and what it was made from. An empty or missing view

@@ -22,6 +22,7 @@ package wfe_host;
   localparam logic [15:0] REG_SUB_MODE = 16'h0068;
   localparam logic [15:0] REG_SUBMIT = 16'h006C;
   localparam logic [15:0] REG_SUB_RESULT = 16'h0070;
+  localparam logic [15:0] REG_COLLIDED = 16'h0074;
   localparam logic [15:0] REG_SLOT_STATE = 16'h0100;
   localparam logic [15:0] WAVE_BASE = 16'h8000;
 
@@ -205,6 +206,7 @@ package wfe_host;
       for (int s = 0; s < model.slots_n; s++) read_slot_state(s, data);
       reg_read(REG_BUSY, data);
       reg_read(REG_DONE, data);
+      reg_read(REG_COLLIDED, data);
     endtask
 
     task automatic program_modes(int lengths [8]);
@@ -227,6 +229,7 @@ package wfe_host;
       reg_read(REG_SUB_MODE, data);
       reg_read(REG_SUBMIT, data);
       reg_read(REG_SUB_RESULT, data);
+      reg_read(REG_COLLIDED, data);
       for (int s = 0; s < model.slots_n; s++) read_slot_state(s, data);
     endtask
 

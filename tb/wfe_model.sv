@@ -44,6 +44,12 @@ package wfe_model;
     logic [31:0] sub_result = '0;
     logic [31:0] geom_reg [4];
     int mode_len [8];
+
+    // Collision status, with the bits that the latest frame end set and those it may have set
+    logic [31:0] collided = '0;
+    logic [31:0] collided_fresh = '0;
+    logic [31:0] collided_unsure = '0;
+    bit collided_swapped = 0;
     logic [63:0] wave [8][512];
     logic [7:0] wave_known [8][512];
     int frame_ends = 0;
@@ -76,6 +82,9 @@ package wfe_model;
     int saved_count [32];
     longint saved_cases [CASES];
     bit saved_collision [32];
+    logic [31:0] saved_collided;
+    logic [31:0] saved_fresh;
+    logic [31:0] saved_unsure;
 
     // The waveform SRAMs keep their contents over a reset, but start unknown
     function new();
@@ -112,6 +121,10 @@ package wfe_model;
       sub_y = '0;
       sub_mode = '0;
       sub_result = '0;
+      collided = '0;
+      collided_fresh = '0;
+      collided_unsure = '0;
+      collided_swapped = 0;
       geom_reg[0] = 32'd832;
       geom_reg[1] = 32'd800;
       geom_reg[2] = 32'd2410;
@@ -185,6 +198,9 @@ package wfe_model;
                   counter: 0};
       order.push_back(s);
       sub_result = 32'h8000_0000 | 32'(s);
+      collided[s] = 1'b0;
+      collided_fresh[s] = 1'b0;
+      collided_unsure[s] = 1'b0;
       return s;
     endfunction
 
@@ -286,9 +302,27 @@ package wfe_model;
       write = (state_out != state_in);
     endfunction
 
-    // Frame-end update; a void frame changes no slot
+    // A lane may have flagged a pixel whose result an overflow dropped
+    function void collision_unsure(input logic [15:0] state_in, input int x, input int y);
+      int owner = int'(state_in[12:8]);
+      int winner = -1;
+      foreach (tab_rect[e]) begin
+        if (x >= tab_rect[e].x0 && x <= tab_rect[e].x1 && y >= tab_rect[e].y0 && y <= tab_rect[e].y1) winner = e;
+      end
+      if (winner >= 0 && state_in[7:4] != state_in[3:0] && state_in[13] && tab_active[owner]) begin
+        int claimer = tab_rect[winner].slot;
+        if (!collision[claimer] && !collided[claimer]) collided_unsure[claimer] = 1'b1;
+      end
+    endfunction
+
+    // Frame-end update; a void frame changes no slot, but its collision flags count
     function logic [31:0] frame_end(bit void_frame);
       logic [31:0] retired = '0;
+      logic [31:0] flags = '0;
+      for (int s = 0; s < slots_n; s++) flags[s] = collision[s];
+      collided_fresh = flags & ~collided;
+      collided = collided | flags;
+      collided_unsure = collided_unsure & ~flags;
       frame_ends++;
       if (void_frame && busy() != 0) case_count[16]++;
       if (!void_frame) begin
@@ -351,6 +385,9 @@ package wfe_model;
       saved_frame_ends = frame_ends;
       saved_count = count;
       saved_collision = collision;
+      saved_collided = collided;
+      saved_fresh = collided_fresh;
+      saved_unsure = collided_unsure;
     endfunction
 
     function void restore_state();
@@ -361,10 +398,15 @@ package wfe_model;
       frame_ends = saved_frame_ends;
       count = saved_count;
       collision = saved_collision;
+      collided = saved_collided;
+      collided_fresh = saved_fresh;
+      collided_unsure = saved_unsure;
       build_tables();
     endfunction
 
-    // Exchanges the live and the saved slot state, for reads that may precede the update
+    // Exchanges the live and the saved slot state, for reads that may precede the update. COLLIDED before the
+    // update is taken from the live value less the bits that the update set, so that allocations made since
+    // then stay applied.
     function void swap_saved();
       slot_t slot_copy [32] = slot;
       int order_copy [$] = order;
@@ -378,6 +420,13 @@ package wfe_model;
       saved_order = order_copy;
       saved_done = done_copy;
       saved_frame_ends = frame_ends_copy;
+      if (!collided_swapped) begin
+        saved_collided = collided;
+        collided = collided & ~collided_fresh;
+      end else begin
+        collided = saved_collided;
+      end
+      collided_swapped = !collided_swapped;
     endfunction
 
     // SLOT_STATE value; fields other than the state keep their values after retirement
@@ -418,7 +467,7 @@ package wfe_model;
         return 1;
       end
       case (address)
-        16'h0000: value = 32'h5746_4501;
+        16'h0000: value = 32'h5746_4502;
         16'h0004: value = {16'(MIN_VBLANK), 10'd0, 6'(NUM_SLOTS)};
         16'h0008: value = ctrl;
         16'h000C: return 0;
@@ -435,6 +484,10 @@ package wfe_model;
         16'h0068: value = sub_mode;
         16'h006C: value = '0;
         16'h0070: value = sub_result;
+        16'h0074: begin
+          value = collided & slot_mask();
+          mask = ~collided_unsure;
+        end
         default: resp = 2'b10;
       endcase
       return 1;
