@@ -118,16 +118,24 @@ module lane_resolve
   assign release_owner = state_e4[13] && !owner_active && !owner_pending && !claimed;
   assign same_owner = state_e4[13] && (state_e4[12:8] == claim_slot);
 
+  // A pixel taken from another owner is written with its target equal to its current level. The DMA then brings
+  // the request plane's target in the next frame, and the new owner's first drive writes that target back. A
+  // release also sets target to current, so no unowned word with different levels is ever written, which the
+  // writeback buffer relies on.
   always_comb begin
     next_state = state_e4;
     if (claimed) begin
       next_state[13] = 1'b1;
       next_state[12:8] = claim_slot;
+      if (state_e4[13] && !same_owner) begin
+        next_state[7:4] = state_e4[3:0];
+      end
     end else if (complete) begin
       next_state[13] = 1'b0;
       next_state[3:0] = state_e4[7:4];
     end else if (release_owner) begin
       next_state[13] = 1'b0;
+      next_state[7:4] = state_e4[3:0];
     end
   end
 
@@ -145,7 +153,7 @@ module lane_resolve
     end else begin
       result_valid <= valid_e4;
       result_state <= next_state;
-      result_write <= valid_e4 && (claimed ? !same_owner : (complete || release_owner));
+      result_write <= valid_e4 && (claimed ? !same_owner : (drive || release_owner));
       result_drive <= valid_e4 && drive;
       count_valid <= valid_e4 && (claimed || drive || keep);
       count_slot <= claimed ? claim_slot : state_e4[12:8];

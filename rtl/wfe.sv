@@ -174,6 +174,7 @@ module wfe
   logic [11:0]          cfg_frame_lines;
   logic [11:0]          cfg_active_lines;
   logic                 seq_running;
+  logic                 seq_start;
   logic                 seq_void;
   logic                 seq_frame_end;
   logic                 seq_frame_void;
@@ -245,6 +246,7 @@ module wfe
     .cfg_frame_lines(cfg_frame_lines),
     .cfg_active_lines(cfg_active_lines),
     .seq_running(seq_running),
+    .seq_start(seq_start),
     .seq_void(seq_void),
     .seq_frame_end(seq_frame_end),
     .seq_geom_error(seq_geom_error),
@@ -429,6 +431,7 @@ module wfe
   logic [3:0]  wb_push_strb;
   logic        wb_push_sof;
   logic        wb_overflow;
+  logic        wb_busy;
 
   wfe_inbuf u_inbuf (
     .clk(clk),
@@ -455,6 +458,7 @@ module wfe
     .push_strb(wb_push_strb),
     .push_sof(wb_push_sof),
     .overflow(wb_overflow),
+    .busy(wb_busy),
     .fb_wb_valid(fb_wb_valid),
     .fb_wb_ready(fb_wb_ready),
     .fb_wb_data(fb_wb_data),
@@ -480,6 +484,7 @@ module wfe
     .cfg_frame_lines(cfg_frame_lines),
     .cfg_active_lines(cfg_active_lines),
     .seq_running(seq_running),
+    .seq_start(seq_start),
     .seq_void(seq_void),
     .seq_frame_end(seq_frame_end),
     .seq_frame_void(seq_frame_void),
@@ -510,6 +515,7 @@ module wfe
     .wb_push_strb(wb_push_strb),
     .wb_push_sof(wb_push_sof),
     .wb_overflow(wb_overflow),
+    .wb_busy(wb_busy),
     .src_code(src_code),
     .src_line_valid(src_line_valid),
     .src_frame_start(src_frame_start)

@@ -4,8 +4,8 @@
 // through one staging register per macro, and the macros alternate write cycles with read cycles, so a row write and a
 // row read each move two words every two cycles whatever the gaps on the stream.
 // The read side fills one output register per macro as far ahead as the sequencer's planned takes allow. The indices
-// of the next two sof words are kept in a list, and a discard drops every word before the oldest of them, or, when
-// none is held, every word up to the next one that arrives.
+// of the sof words in the buffer are kept in a list, and a discard drops every word before the oldest of them, or,
+// when none is held, every word up to the next one that arrives.
 module wfe_inbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,6 +31,12 @@ module wfe_inbuf (
   // index), so it drops three words early
   localparam logic [10:0] READY_LIMIT = 11'd1021;
 
+  // A correctly framed stream never has two sof words in the buffer, since a frame holds at least 2,400 words.
+  // A faulty one can, and every sof word must stay in the list, so ready falls while two are held. The same three
+  // cycles of latency let two more arrive after that, so the list holds four.
+  localparam int SOF_DEPTH = 4;
+  localparam logic [2:0] SOF_READY_LIMIT = 3'd2;
+
   logic             phase_write;
   logic             ready;
   logic             port_valid;
@@ -43,8 +49,8 @@ module wfe_inbuf (
   logic [10:0]      read_index;
   logic [10:0]      loaded_index;
   logic [10:0]      consume_index;
-  logic [1:0]       sof_count;
-  logic [1:0][10:0] sof_index;
+  logic [2:0]       sof_count;
+  logic [SOF_DEPTH-1:0][10:0] sof_index;
   logic [1:0]       stage_valid;
   logic [1:0][8:0]  stage_row;
   logic [1:0][63:0] stage_data;
@@ -57,7 +63,7 @@ module wfe_inbuf (
   logic             sof_held;
   logic             sof_push;
   logic             sof_pop;
-  logic [1:0]       sof_remain;
+  logic [2:0]       sof_remain;
   logic             store_word;
   logic [10:0]      discard_target;
   logic [10:0]      fill;
@@ -94,7 +100,7 @@ module wfe_inbuf (
   // Stream acceptance
   assign accept = port_valid & port_ready;
   assign sof_arriving = accept & port_sof;
-  assign sof_held = sof_count != 2'd0;
+  assign sof_held = sof_count != 3'd0;
   assign flush = discard & ~sof_held & ~sof_arriving;
   assign store_word = accept & (~dropping | port_sof) & ~flush;
   assign discard_target = sof_held ? sof_index[0] : write_index;
@@ -122,10 +128,10 @@ module wfe_inbuf (
   assign head_present = consume_index != loaded_index;
   assign head_sof = sof_held & (sof_index[0] == consume_index);
 
-  // Sof list, oldest first; a third sof inside the list's span replaces the newer entry
+  // Sof list, oldest first
   assign sof_push = sof_arriving & store_word;
   assign sof_pop = take & head_sof;
-  assign sof_remain = sof_count - {1'b0, sof_pop};
+  assign sof_remain = sof_count - {2'b0, sof_pop};
   assign head_data = consume_index[0] ? out_data[1] : out_data[0];
 
   // Macros
@@ -169,7 +175,7 @@ module wfe_inbuf (
       stage_row <= '0;
     end else begin
       phase_write <= ~phase_write;
-      ready <= enable & (fill <= READY_LIMIT);
+      ready <= enable & (fill <= READY_LIMIT) & (sof_count < SOF_READY_LIMIT);
 
       if (flush) begin
         dropping <= 1'b1;
@@ -201,18 +207,15 @@ module wfe_inbuf (
 
       if (flush) begin
         sof_count <= '0;
-      end else if (sof_push && sof_remain != 2'd2) begin
-        sof_count <= sof_remain + 2'd1;
       end else begin
-        sof_count <= sof_remain;
+        sof_count <= sof_remain + {2'b0, sof_push};
       end
-      if (sof_push && sof_remain == 2'd0) begin
-        sof_index[0] <= write_index;
-      end else if (sof_pop) begin
-        sof_index[0] <= sof_index[1];
-      end
-      if (sof_push && sof_remain != 2'd0) begin
-        sof_index[1] <= write_index;
+      for (int entry = 0; entry < SOF_DEPTH; entry++) begin
+        if (sof_push && sof_remain == 3'(entry)) begin
+          sof_index[entry] <= write_index;
+        end else if (sof_pop && entry < SOF_DEPTH - 1) begin
+          sof_index[entry] <= sof_index[(entry + 1) % SOF_DEPTH];
+        end
       end
 
       for (int p = 0; p < 2; p++) begin

@@ -34,6 +34,7 @@ module wfe_regs
   output logic [11:0]          cfg_frame_lines,
   output logic [11:0]          cfg_active_lines,
   input  logic                 seq_running,
+  input  logic                 seq_start,
   input  logic                 seq_void,
   input  logic                 seq_frame_end,
   input  logic                 seq_geom_error,
@@ -172,7 +173,6 @@ module wfe_regs
   logic write_submit;
   logic mode_length_legal;
   logic submission_legal;
-  logic enable_rise;
 
   assign write_is_slot = (write_index[9:5] == 5'd2) && (32'(write_index[4:0]) < NUM_SLOTS);
   assign write_is_mode_length = write_index[9:3] == 7'd2;
@@ -204,7 +204,6 @@ module wfe_regs
 
   assign write_register = take_write && write_to_registers && write_known;
   assign write_submit = write_register && (write_index == INDEX_SUBMIT);
-  assign enable_rise = write_register && (write_index == INDEX_CTRL) && write_data[0] && !cfg_enable;
 
   assign submission_legal = (sub_x0 <= sub_x1)
                           && (sub_x1 <= 12'(MAX_X))
@@ -440,7 +439,7 @@ module wfe_regs
         done_bits <= done_set | done_bits;
       end
 
-      frame_count <= (enable_rise ? 16'd0 : frame_count) + 16'(seq_frame_end);
+      frame_count <= (seq_start ? 16'd0 : frame_count) + 16'(seq_frame_end);
     end
   end
 

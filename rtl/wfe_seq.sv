@@ -15,6 +15,7 @@ module wfe_seq (
   input  logic [11:0]      cfg_frame_lines,
   input  logic [11:0]      cfg_active_lines,
   output logic             seq_running,
+  output logic             seq_start,
   output logic             seq_void,
   output logic             seq_frame_end,
   output logic             seq_frame_void,
@@ -53,6 +54,7 @@ module wfe_seq (
   output logic [3:0]       wb_push_strb,
   output logic             wb_push_sof,
   input  logic             wb_overflow,
+  input  logic             wb_busy,
 
   // Source driver
   output logic [7:0]       src_code,
@@ -66,6 +68,7 @@ module wfe_seq (
   localparam int RESULT_DELAY = 8;
 
   logic                    running;
+  logic                    starting;
   logic                    geom_error;
   logic                    plan_frame_end;
   logic                    plan_start;
@@ -112,6 +115,7 @@ module wfe_seq (
     .cfg_frame_lines(cfg_frame_lines),
     .cfg_active_lines(cfg_active_lines),
     .running(running),
+    .starting(starting),
     .geom_error(geom_error),
     .plan_frame_end(plan_frame_end),
     .plan_start(plan_start),
@@ -145,7 +149,10 @@ module wfe_seq (
   assign inbuf_take_plan_next = plan_pixel & ~frame_void;
 
   // Status
-  assign seq_running = running;
+  // STATUS.running stays up after a stop until the writeback buffer has sent its last word, so that a host which
+  // waits for it before closing the writeback channel loses no state word
+  assign seq_running = running | wb_busy;
+  assign seq_start = starting;
   assign seq_void = frame_void;
   assign seq_geom_error = geom_error;
 

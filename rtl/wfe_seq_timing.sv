@@ -15,6 +15,7 @@ module wfe_seq_timing (
 
   // Sequence state
   output logic        running,
+  output logic        starting,
   output logic        geom_error,
 
   // Plan, two cycles ahead of the lane feed registers
@@ -64,7 +65,6 @@ module wfe_seq_timing (
   logic [11:0] line_number;
   logic [11:0] active_y;
   logic        active;
-  logic        starting;
 
   logic        start;
   logic        line_end;

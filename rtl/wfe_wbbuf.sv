@@ -3,8 +3,8 @@
 // words to u_wbbuf1, one staging register per macro, on the write cycles of a strict read/write alternation.
 // Row reads are issued only against free places in a five-word queue, a two-entry skid buffer and the port register,
 // so every cycle with fb_wb_ready high can move a word. A pixel whose strobe is clear is stored as UNWRITTEN, and the
-// strobes are decoded from the data again as a word enters the queue. The index of each sof word is kept in a
-// two-entry list.
+// strobes are decoded from the data again as a word enters the queue. A frame's first result is stored after a MARK
+// word, which takes a place of its own and sets the sof bit of the word behind it as the pair lands.
 module wfe_wbbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +15,7 @@ module wfe_wbbuf (
   input  logic [3:0]  push_strb,
   input  logic        push_sof,
   output logic        overflow,
+  output logic        busy,
 
   // Frame-buffer writeback stream
   output logic        fb_wb_valid,
@@ -24,9 +25,11 @@ module wfe_wbbuf (
   output logic        fb_wb_sof
 );
 
-  // An owned state word whose current and target levels are equal is never written by a lane, because a claim needs
-  // them to differ and a completion clears the owned flag. It therefore marks a pixel without a strobe.
-  localparam logic [15:0] UNWRITTEN = 16'h2000;
+  // A lane never writes an unowned state word whose target differs from its current level, because a completion
+  // sets current to target and a release sets target to current. Two such words mark a pixel without a strobe and
+  // the start of a frame.
+  localparam logic [15:0] UNWRITTEN = 16'h0010;
+  localparam logic [15:0] MARK = 16'h0020;
   localparam int QUEUE_DEPTH = 5;
   localparam logic [3:0] CREDIT_LIMIT = 4'(QUEUE_DEPTH + 2);
 
@@ -39,14 +42,13 @@ module wfe_wbbuf (
   logic [1:0][63:0] stage_data;
   logic [1:0][63:0] sram_data;
   logic [1:0][63:0] out_data;
-  logic [1:0]       sof_count;
-  logic [1:0][10:0] sof_index;
+  logic             hold_valid;
+  logic [63:0]      hold_data;
   logic [1:0]       fetch_count;
   logic             fetch_first;
-  logic [1:0]       fetch_sof;
   logic [1:0]       land_count;
   logic             land_first;
-  logic [1:0]       land_sof;
+  logic             mark_pending;
   logic [63:0]      queue_data [QUEUE_DEPTH];
   logic             queue_sof [QUEUE_DEPTH];
   logic [3:0]       queue_strb [QUEUE_DEPTH];
@@ -64,8 +66,10 @@ module wfe_wbbuf (
   logic [3:0]       port_strb;
   logic             port_sof;
 
-  logic             full;
+  logic [10:0]      held;
   logic             accept;
+  logic             enter;
+  logic [63:0]      enter_data;
   logic [63:0]      encoded;
   logic [1:0]       write_now;
   logic [1:0]       write_count;
@@ -78,11 +82,6 @@ module wfe_wbbuf (
   logic [1:0][8:0]  read_row;
   logic [1:0]       read_count;
   logic [1:0][8:0]  sram_address;
-  logic             first_sof;
-  logic             second_sof;
-  logic [1:0]       sof_pops;
-  logic [1:0]       sof_remain;
-  logic             sof_push;
   logic [63:0]      land_word0;
   logic [63:0]      land_word1;
   logic             skid_fill;
@@ -91,6 +90,11 @@ module wfe_wbbuf (
   logic [63:0]      head_word;
   logic [3:0]       land_strb0;
   logic [3:0]       land_strb1;
+  logic             land_mark0;
+  logic             land_mark1;
+  logic [1:0]       enqueue_count;
+  logic [63:0]      enqueue_word;
+  logic [3:0]       enqueue_strb;
 
   function automatic logic [2:0] queue_step(input logic [2:0] position, input logic [1:0] amount);
     logic [2:0] sum;
@@ -99,10 +103,14 @@ module wfe_wbbuf (
   endfunction
 
   // Result acceptance
-  assign full = (write_index - read_index) == 11'd1024;
-  assign overflow = push_valid & (full | (push_sof & sof_count[1]));
+  // A frame's first result needs two places, one for its MARK. The MARK enters the staging first and the result
+  // waits in the hold register, which empties in the next cycle without a result. A frame's first result comes
+  // after the vertical blanking, when the hold is always empty.
+  assign held = (write_index - read_index) + {10'd0, hold_valid};
+  assign overflow = push_valid & (push_sof ? (held >= 11'd1023) : (held == 11'd1024));
   assign accept = push_valid & ~overflow;
-  assign sof_push = accept & push_sof;
+  assign enter = hold_valid | accept;
+  assign enter_data = hold_valid ? hold_data : (push_sof ? {48'd0, MARK} : encoded);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -126,12 +134,6 @@ module wfe_wbbuf (
   assign read_row[0] = read_index[0] ? read_next_index[9:1] : read_index[9:1];
   assign read_row[1] = read_index[9:1];
   assign read_count = {1'b0, read_first} + {1'b0, read_second};
-
-  // Sof marks of the words being read
-  assign first_sof = (sof_count != 2'd0) & (sof_index[0] == read_index);
-  assign second_sof = ((sof_count != 2'd0) & (sof_index[0] == read_next_index)) | (sof_count[1] & (sof_index[1] == read_next_index));
-  assign sof_pops = {1'b0, read_first & first_sof} + {1'b0, read_second & second_sof};
-  assign sof_remain = sof_count - sof_pops;
 
   // Macros
   assign sram_address[0] = phase_write ? stage_row[0] : read_row[0];
@@ -175,6 +177,13 @@ module wfe_wbbuf (
     end
   end
 
+  // MARK words leave the stream here; a MARK is always followed by its frame's first result
+  assign land_mark0 = (land_count != 2'd0) & (land_word0[15:0] == MARK);
+  assign land_mark1 = (land_count == 2'd2) & (land_word1[15:0] == MARK);
+  assign enqueue_count = land_count - {1'b0, land_mark0} - {1'b0, land_mark1};
+  assign enqueue_word = land_mark0 ? land_word1 : land_word0;
+  assign enqueue_strb = land_mark0 ? land_strb1 : land_strb0;
+
   assign fb_wb_valid = port_valid;
   assign fb_wb_data = port_data;
   assign fb_wb_strb = port_strb;
@@ -189,14 +198,12 @@ module wfe_wbbuf (
       read_index <= '0;
       stage_valid <= '0;
       stage_row <= '0;
-      sof_count <= '0;
-      sof_index <= '0;
+      hold_valid <= 1'b0;
       fetch_count <= '0;
       fetch_first <= 1'b0;
-      fetch_sof <= '0;
       land_count <= '0;
       land_first <= 1'b0;
-      land_sof <= '0;
+      mark_pending <= 1'b0;
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
@@ -207,17 +214,19 @@ module wfe_wbbuf (
       port_data <= '0;
       port_strb <= '0;
       port_sof <= 1'b0;
+      busy <= 1'b0;
     end else begin
       phase_write <= ~phase_write;
 
-      if (accept) begin
+      hold_valid <= hold_valid ? accept : (accept & push_sof);
+      if (enter) begin
         write_index <= write_index + 11'd1;
       end
       commit_index <= commit_index + {9'd0, write_count};
       read_index <= read_index + {9'd0, read_count};
 
       for (int p = 0; p < 2; p++) begin
-        if (accept && write_index[0] == 1'(p)) begin
+        if (enter && write_index[0] == 1'(p)) begin
           stage_valid[p] <= 1'b1;
           stage_row[p] <= write_index[9:1];
         end else if (write_now[p]) begin
@@ -225,26 +234,19 @@ module wfe_wbbuf (
         end
       end
 
-      sof_count <= sof_remain + {1'b0, sof_push};
-      if (sof_push && sof_remain == 2'd0) begin
-        sof_index[0] <= write_index;
-      end else if (sof_pops == 2'd1) begin
-        sof_index[0] <= sof_index[1];
-      end
-      if (sof_push && sof_remain == 2'd1) begin
-        sof_index[1] <= write_index;
-      end
-
       fetch_count <= read_count;
       fetch_first <= read_index[0];
-      fetch_sof <= {read_second & second_sof, read_first & first_sof};
       land_count <= fetch_count;
       land_first <= fetch_first;
-      land_sof <= fetch_sof;
+      if (land_count == 2'd2) begin
+        mark_pending <= land_mark1;
+      end else if (land_count == 2'd1) begin
+        mark_pending <= land_mark0;
+      end
 
-      queue_tail <= queue_step(queue_tail, land_count);
+      queue_tail <= queue_step(queue_tail, enqueue_count);
       queue_head <= queue_step(queue_head, {1'b0, skid_fill});
-      queue_count <= queue_count + {1'b0, land_count} - {2'b0, skid_fill};
+      queue_count <= queue_count + {1'b0, enqueue_count} - {2'b0, skid_fill};
 
       if (skid_fill) begin
         skid_write <= ~skid_write;
@@ -262,6 +264,9 @@ module wfe_wbbuf (
         port_strb <= skid_strb[skid_read];
         port_sof <= skid_sof[skid_read];
       end
+
+      busy <= (held != 11'd0) | (fetch_count != 2'd0) | (land_count != 2'd0) | (queue_count != 3'd0)
+            | (skid_count != 2'd0) | port_valid;
     end
   end
 
@@ -274,12 +279,15 @@ module wfe_wbbuf (
     end
   end
 
-  // Staging data
+  // Staging data and hold
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (accept && write_index[0] == 1'(p)) begin
-        stage_data[p] <= encoded;
+      if (enter && write_index[0] == 1'(p)) begin
+        stage_data[p] <= enter_data;
       end
+    end
+    if (accept && (hold_valid || push_sof)) begin
+      hold_data <= encoded;
     end
   end
 
@@ -290,15 +298,15 @@ module wfe_wbbuf (
 
   // Queue entries
   always_ff @(posedge clk) begin
-    if (land_count != 2'd0) begin
-      queue_data[queue_tail] <= land_word0;
-      queue_strb[queue_tail] <= land_strb0;
-      queue_sof[queue_tail] <= land_sof[0];
+    if (enqueue_count != 2'd0) begin
+      queue_data[queue_tail] <= enqueue_word;
+      queue_strb[queue_tail] <= enqueue_strb;
+      queue_sof[queue_tail] <= land_mark0 | mark_pending;
     end
-    if (land_count == 2'd2) begin
+    if (enqueue_count == 2'd2) begin
       queue_data[queue_step(queue_tail, 2'd1)] <= land_word1;
       queue_strb[queue_step(queue_tail, 2'd1)] <= land_strb1;
-      queue_sof[queue_step(queue_tail, 2'd1)] <= land_sof[1];
+      queue_sof[queue_step(queue_tail, 2'd1)] <= 1'b0;
     end
   end
 
