@@ -44,6 +44,7 @@ module lane_resolve
   logic                  owner_pending;
   logic                  owner_last;
   logic                  differs;
+  logic                  settled;
   logic                  claimed;
   logic                  drive;
   logic                  complete;
@@ -110,12 +111,15 @@ module lane_resolve
   // Decision
   // An active owner keeps the pixel against merge and defer regions, and the
   // region only takes it over on restart. A pending or dead owner always loses.
+  // An active owner's pixel whose request came back equal to its current level
+  // needs no waveform, so it is released rather than driven with an open target.
   assign differs = claim_any && (state_e4[7:4] != state_e4[3:0]);
+  assign settled = state_e4[7:4] == state_e4[3:0];
   assign claimed = differs && (!owner_active || (claim_policy == POLICY_RESTART));
-  assign drive = owner_active && !claimed;
+  assign drive = owner_active && !claimed && !settled;
   assign complete = drive && owner_last;
   assign keep = !owner_active && owner_pending && !claimed;
-  assign release_owner = state_e4[13] && !owner_active && !owner_pending && !claimed;
+  assign release_owner = state_e4[13] && !claimed && (owner_active ? settled : !owner_pending);
   assign same_owner = state_e4[13] && (state_e4[12:8] == claim_slot);
 
   // A pixel taken from another owner is written with its target equal to its current level. The DMA then brings
