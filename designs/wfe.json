@@ -57,7 +57,8 @@
       "+test=axi",
       "+test=reset_mid",
       "+test=reset_min",
-      "+test=collided"
+      "+test=collided",
+      "+test=framing"
     ]
   },
   "spec": "doc/interface.rst",

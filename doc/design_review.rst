@@ -10,7 +10,11 @@ reviewer who had no part in them and was given the requirements and the
 specification only. Rows E1 to E5 come from a review of the revision 2
 ECO plan by a reviewer who had no part in it and read it with the
 requirements, the released RTL, the flow and the run records, working the
-cases by hand. Every fix is in the Cerredo-WFE
+cases by hand. Rows F1 to F5 are faults found at the ports of release 1.2
+in simulation of its RTL, mended in release 1.3. Rows V1 to V5 come from a
+review of those mends by a reviewer who had no part in them, who read them
+with the requirements, the specification and the RTL and ran cases in a
+scratch simulation. Every fix is in the Cerredo-WFE
 specification or the Cerredo-WFE interface. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the case.
 
@@ -43,8 +47,8 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        the region that follows claims nothing.
      - high
      - The writeback has a strobe per pixel, set only where the engine
-       changed the word, and the frame buffer keeps requests in their own
-       plane, which only the host writes (see S2).
+       changed the word or drove the pixel, and the frame buffer keeps
+       requests in their own plane, which only the host writes (see S2).
      - workload (every strobe checked against the reference model),
        policies
    * - R3
@@ -53,8 +57,8 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        claims nothing and retires at once by the zero-count rule.
      - high
      - A defer region that collided stays pending whatever its count. An
-       owned pixel's target is fixed at its claim by the two-plane frame
-       buffer (see S1), and the outcome with a DMA that ignores the planes
+       owned pixel's target is fixed from its owner's first drive by the
+       two-plane frame buffer (see S1), and the outcome with a DMA that ignores the planes
        is defined, with only restart giving a whole waveform.
      - policies (defer inside an active slot, target change under an active
        slot)
@@ -132,8 +136,11 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
        disagree.
      - high
      - Two-plane frame buffer. The DMA takes an owned pixel's target from
-       the state plane, so the target is fixed from claim to completion,
-       and a new request waits in the request plane for a later update.
+       the state plane, so the target is fixed from its owner's first drive
+       to completion, and a new request waits in the request plane for a
+       later update. A region that takes the pixel from another owner
+       writes its target equal to current, so the DMA brings the request
+       to it (see F3).
      - policies (a request written under a slot in its last frame, then a
        restart region, which drives the pixel a whole waveform to it)
    * - S2
@@ -330,7 +337,99 @@ testbench run (``+test=NAME``) or the flow run that covers the case.
      - The released netlist is patched at the D pins of ``read_data``,
        ``read_error``, ``write_error`` and the ID bits, and equivalence is
        proved against the new synthesis. The goals bound cells added and
-       nets rerouted (Cerredo-WFE specification, section Revision 2).
+       nets rerouted (runs/top_eco.rst).
      - equiv, cells_added and nets_rerouted of ``signoff/wfe_eco.toml``
        (runs/top_eco.rst): 6,453 of 6,453 registers proved, 174 cells added
        (at most 250), 336 nets rerouted (at most 400)
+   * - F1
+     - FRAME is cleared by a CTRL write that sets enable while CTRL.enable
+       is 0. Enable cleared and set again 300 cycles apart in an active
+       line leaves the engine running, but FRAME reads 0 and stays one
+       below the frame-end commands from then on.
+     - medium
+     - FRAME is cleared by the sequencer's start from idle.
+     - ``+test=config`` (the toggle, a toggle across the blanking, and a
+       sweep of the second write around the stop check)
+   * - F2
+     - The input buffer keeps two sof indices, and a third mark replaces
+       the newer one. Marks on words 0, 100 and 300 of one DMA frame give
+       a frame of 300 words and then one of 2,100, and words 100 to 299 are
+       driven as pixels of the running frame.
+     - high
+     - The list holds four indices and ``fb_rd_ready`` falls while two are
+       held, so every mark starts a frame.
+     - ``+test=framing`` (marks at 100 and 300, 1 to 4, 622 and 625, 50 and
+       1,000, 1,500 and 1,600)
+   * - F3
+     - A restart region never brings the pixels it takes from an active
+       slot to the newer request. The DMA keeps the old owner's target
+       while the pixel is owned, so the band is driven a whole waveform to
+       6 and completes there, and request 12 is never reached.
+     - high
+     - A pixel taken from another owner is written with target equal to
+       current, the DMA brings the request for such a word, and the new
+       owner's first drive writes it back, because every driven pixel is
+       written.
+     - ``+test=policies`` (restart over an active slot and over a slot in
+       its last frame; merge and defer with a newer request)
+   * - F4
+     - STATUS.running falls at the stop check while the last line's 800
+       writeback words wait for ``fb_wb_ready``. A driver that then closes
+       the DMA's write channel loses claims and completions.
+     - high
+     - STATUS.running stays up until the writeback buffer has sent its
+       last word.
+     - ``+test=config`` (sink held 4,000 cycles, the last word alone in the
+       port, a restart while words wait)
+   * - F5
+     - The writeback buffer keeps two sof indices and counts a third frame
+       start as full. Three frames void by underrun after 8 words, with
+       ``fb_wb_ready`` low, give an overflow with about 330 of 1,024 words
+       held.
+     - medium
+     - A frame's first result is stored after a mark word of its own,
+       ``16'h0020`` in pixel 0, which no engine write produces, so any
+       number of frame starts fit.
+     - ``+test=framing`` (short frames 8, 8, 8 and 7, 1, 30, 2, 9; a first
+       result that needs its second place)
+   * - V1
+     - A pixel taken from another owner whose request equals its current
+       level keeps target equal to current after its first drive, so the
+       DMA brings every later request and the new owner's waveform turns
+       toward it in mid-course.
+     - medium
+     - An active owner's pixel that reads with target equal to current is
+       released instead of driven.
+     - ``+test=policies`` (settled release)
+   * - V2
+     - The overflow point could not be derived from the text. Seven words
+       sit after the macros, and a mark's place is freed when it is read,
+       so 1,031 results of one frame fit, not 1,023.
+     - low
+     - The interface gives the places and the exact figure.
+     - ``+test=errors`` (exactly 1,031 words before the overflow)
+   * - V3
+     - After a stop with the writeback held, the sequencer is idle while
+       STATUS.running reads 1, and a CTRL write then restarts it. A host
+       cannot tell this from a toggle that has no effect.
+     - low
+     - The interface says that the sequencer is idle from the stop and
+       that FRAME shows a start.
+     - ``+test=config`` (restart while words wait)
+   * - V4
+     - The stop check's boundary was undefined. A CTRL write applied in the
+       last cycle of the vertical blanking is not seen at the check, so the
+       engine stops and starts again.
+     - low
+     - The interface says that a write applied strictly before that cycle
+       is seen there.
+     - ``+test=config`` sweeps the second write around the check in aclk
+       steps. AXI writes land on aclk edges, so the check's own cycle is
+       not reached, and that case rests on the RTL as read.
+   * - V5
+     - Stale text: row S1 named a row that did not exist, row R2 still said
+       that a strobe marks a change only, and the pixel rules joined the
+       two strobe causes with "and".
+     - low
+     - Corrected.
+     - none (text)

@@ -72,8 +72,9 @@ Frame buffer and DMA
 The frame buffer holds two planes. The state plane of 16-bit state words is
 written only from the engine's writeback, one pixel per set strobe. The
 request plane of 4-bit levels is written only by the host. For each word it
-streams, the DMA takes the target of an unowned pixel from the request plane
-and keeps the state plane's target for an owned one. The DMA streams
+streams, the DMA takes the target from the request plane where the state
+plane's owned flag is 0 or its stored target equals its current level, and
+keeps the state plane's target otherwise. The DMA streams
 ACTIVE_LINES x ACTIVE_WORDS words per frame with ``fb_rd_sof`` on the first,
 and must finish a pixel's writeback before it reads that pixel again in the
 next frame. The block can hold about 2,060 words in flight, so the minimum

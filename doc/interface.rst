@@ -13,8 +13,9 @@ that is seen at the ports and registers of ``wfe`` and of the partition
 are in the Cerredo-WFE specification.
 
 Two revisions of ``wfe`` exist. Revision 1 is release 1.1. Revision 2 adds
-the COLLIDED register and changes the ID, and is otherwise the same, with
-the same partition. Where the two differ, this document says so.
+the COLLIDED register and changes the ID. Releases 1.2 and 1.3 are revision
+2, and this document describes release 1.3. Where the revisions differ, it
+says so.
 
 Top-level ports
 ---------------
@@ -77,12 +78,13 @@ Top-level ports
      - out
      - 64
      - clk
-     - four new state words, ``16'h2000`` where the strobe is clear
+     - four new state words, ``16'h0010`` where the strobe is clear
    * - ``fb_wb_strb``
      - out
      - 4
      - clk
-     - bit p set where pixel p's state word changed
+     - bit p set where pixel p's state word changed or the pixel was
+       driven
    * - ``fb_wb_sof``
      - out
      - 1
@@ -255,14 +257,17 @@ follows.
 - The request plane holds one 4-bit requested level per pixel. Only the
   host writes it.
 - For every streamed word the DMA takes the target field from the request
-  plane where the pixel's owned flag in the state plane is 0, and keeps the
-  state plane's target where it is 1. All other fields come from the state
-  plane.
+  plane where the pixel's owned flag in the state plane is 0 or its target
+  there equals its current level, and keeps the state plane's target
+  otherwise. All other fields come from the state plane.
 
-An owned pixel's target therefore stays as it was at its claim until the
-pixel completes, and a request written at any time is never lost. The
-host writes the requests of a region before it submits the region. The
-engine itself sees only the 16-bit word.
+The engine writes an owned pixel with equal levels only when a region takes
+the pixel from another owner (see Pixel rules). The DMA then brings the
+pixel's request in the next frame, and the new owner's first drive writes
+that target back. An owned pixel's target therefore stays fixed from its
+owner's first drive until the pixel completes, and a request written at any
+time is never lost. The host writes the requests of a region before it
+submits the region. The engine itself sees only the 16-bit word.
 
 Frame timing and geometry
 -------------------------
@@ -315,29 +320,41 @@ Enable and stop
 When CTRL.enable goes from 0 to 1 while the engine is idle, the sequencer
 issues a frame-end command in the next cycle. That first frame end changes
 no slot, but the geometry is copied and the tables are sent as at every
-frame end. FRAME is cleared when the engine starts and counts every
-frame-end command, this one included. The input side starts accepting words
+frame end. FRAME is cleared when the sequencer starts from idle, whatever
+CTRL writes came before, and counts every frame-end command, this one
+included. The input side starts accepting words
 and discards them up to the first word with ``fb_rd_sof`` set, which it
 keeps as word 0 of the next frame.
 
-The sequencer looks at CTRL.enable at the end of every vertical blanking,
-where the next frame's first active line would start. If it is 0 there, the
-engine stops before that line, with ``fb_rd_ready`` low. The frame-end work
-of that blanking is complete by then, and the previous frame's writeback
-has been sent. STATUS.running falls when it has stopped. Clearing and
-setting enable between two such points therefore has no effect, and slots
-keep their state over a stop. Words left in the input buffer are discarded
-when the engine starts again, up to the next ``fb_rd_sof``.
+The sequencer looks at CTRL.enable in the last cycle of every vertical
+blanking, where the next frame's first active line would start. A CTRL
+write applied strictly before that cycle is seen there, and one applied in
+it is not. If enable is 0 there, the engine stops before that line, with
+``fb_rd_ready`` low, and the sequencer is idle. The frame-end work
+of that blanking is complete by then. STATUS.running falls when the engine
+has stopped and the writeback buffer has sent its last word, so the
+previous frame's writeback is complete once it reads 0, however long
+``fb_wb_ready`` was held low. While those words wait, the sequencer is
+already idle, and a CTRL write that sets enable starts it again although
+STATUS.running has not fallen (FRAME shows the start). Clearing and setting enable between two such
+points therefore has no effect, and slots keep their state over a stop.
+Words left in the input buffer are discarded when the engine starts again,
+up to the first of them with ``fb_rd_sof``, which is kept as word 0, or,
+where none has it, up to the next such word to arrive.
 
 Read stream
 -----------
 
 A word is taken at a rising edge of ``clk`` where ``fb_rd_valid`` and
-``fb_rd_ready`` are both high. ``fb_rd_ready`` is high while the engine is
-enabled, out of reset and its buffer has room. It comes from a register and
-does not depend on ``fb_rd_valid``. The DMA sends the frame's words in
-order, line by line, ACTIVE_LINES x ACTIVE_WORDS words a frame, with
-``fb_rd_sof`` on word 0 only. The buffer holds 1,024 words. The DMA must
+``fb_rd_ready`` are both high. ``fb_rd_ready`` is high while the engine
+runs, from its start to its stop, out of reset, while its buffer has room
+and holds fewer than two words with ``fb_rd_sof``. Only a misframed stream
+puts two such words in the buffer, and every one of them starts a frame
+(see Errors). ``fb_rd_ready`` comes from a register and does not depend on
+``fb_rd_valid``, so up to three words can still be taken after a cause
+appears. The DMA sends the frame's words in order, line by line,
+ACTIVE_LINES x ACTIVE_WORDS words a frame, with ``fb_rd_sof`` on word 0
+only. The buffer holds 1,024 words. The DMA must
 finish writing back a pixel's word before it reads that pixel again in the
 next frame, and the minimum frame of 2,400 words leaves its own write queue
 340 words.
@@ -346,17 +363,26 @@ Writeback stream
 ----------------
 
 The engine sends one writeback word for every stream word of a frame, in
-the same order, except where a frame is void (see Errors). ``fb_wb_strb[p]`` is set exactly where pixel p's word changed, and then
-``fb_wb_data`` bits 16p+15:16p hold the new state word. Where the strobe is
-clear those bits hold ``16'h2000`` and must not be written. The buffer
-stores that value to mark an unchanged pixel, because the 64-bit SRAM word
-has no room for strobes. The engine never writes ``16'h2000`` (owned, with
-current equal to target), since a claim needs current and target to differ
-and a completion or release clears owned. A word with no strobe set is
-still sent.
-``fb_wb_sof`` is set on word 0. A word is taken at a rising edge where
-``fb_wb_valid`` and ``fb_wb_ready`` are both high, and the engine holds the
-word until it is taken.
+the same order, except where a frame is void (see Errors).
+``fb_wb_strb[p]`` is set where pixel p's word changed or the pixel was
+driven (see Pixel rules), and then ``fb_wb_data`` bits 16p+15:16p hold the
+new state word. Where the strobe is clear those bits hold ``16'h0010`` and
+must not be written. The buffer stores that value to mark an unchanged
+pixel, because the 64-bit SRAM word has no room for strobes. The engine
+never writes ``16'h0010`` (not owned, target 1, current 0), since it
+writes an unowned pixel only at a completion, which sets current to target,
+or a release, which sets target to current. A word with no strobe set is
+still sent. ``fb_wb_sof`` is set on word 0. A word is taken at a rising
+edge where ``fb_wb_valid`` and ``fb_wb_ready`` are both high, and the
+engine holds the word until it is taken.
+
+The buffer has 1,024 places in its SRAMs and staging registers and holds
+up to seven more words in the registers after them, on their way to the
+port. Every result takes a place, and a frame's first result takes a second
+one for the frame-start mark, which is freed when the mark is read out. So
+the buffer holds any number of frames, however short. With ``fb_wb_ready``
+low from an empty buffer, the first 1,031 results of one frame are taken
+and the next one overflows.
 
 North port
 ----------
@@ -388,28 +414,41 @@ regions match, the newest submission is the winner, w.
    * - Case
      - Outcome
    * - a region matches, o is active, w's policy is restart
-     - claimed by w (owned, slot w), code 00, counted for w, collision flag
-       of w set
+     - claimed by w (owned, slot w, target set to c), code 00, counted for
+       w, collision flag of w set
    * - a region matches, o is active, w's policy is merge or defer
      - collision flag of w set, then handled as an active owner's pixel
        (next row)
-   * - o is active, not claimed
-     - code from the LUT row of o and c, entry t, counted for o. If o is
-       last, the pixel completes (current becomes t, owned cleared, slot
-       left as read).
-   * - a region matches, the pixel is unowned or o is not active
-     - claimed by w, code 00, counted for w. Written only if the word
-       changes (a pixel already owned by w is not).
+   * - o is active, not claimed, t differs from c
+     - code from the LUT row of o and c, entry t, counted for o, written as
+       read. If o is last, the pixel completes (current becomes t, owned
+       cleared, slot left as read).
+   * - o is active, t equals c
+     - released (owned cleared), code 00, not counted
+   * - a region matches, the pixel is unowned
+     - claimed by w (owned, slot w), code 00, counted for w
+   * - a region matches, the pixel is owned and o is not active
+     - claimed by w, code 00, counted for w. If o is not w, the pixel gets
+       owned, slot w and target c. A pixel already owned by w is not
+       written.
    * - o is pending, no region matches
      - code 00, counted for o, not written
    * - owned, o neither pending nor active, no region matches
-     - released (owned cleared), code 00
+     - released (owned cleared, target set to c), code 00
    * - unowned, no region matches
      - code 00, not written
 
-A word is written back with its strobe set exactly when the new word
-differs from the word read. Fields that a rule does not change are written
-back as read.
+A word's strobe is set where the new word differs from the word read or
+the pixel is driven. Fields that a rule does not change are written
+back as read. A pixel that a region takes from another owner is written
+with target equal to current, so in the region's first driving frame the
+DMA brings the pixel's request, and the drive writes it back (see
+Frame-buffer planes). For example, a restart region submitted in frame N
+over pixels that an active slot drives toward 6, after the host has
+written request 12 for them, claims them in frame N+1 and drives them a
+whole waveform toward 12 from frame N+2. If the request equals the current
+level, the pixel needs no waveform, and the new owner releases it in its
+first driving frame.
 
 Slots as seen by the host
 -------------------------
@@ -621,11 +660,17 @@ ignored.
 A register write takes all 32 bits whatever ``s_axi_wstrb`` says. Reserved
 bits read 0, as do DONE, DONE_EN, BUSY and COLLIDED bits of slots at or
 above NUM_SLOTS. A write to a read-only register is answered OKAY and ignored.
-A write of 0 or of more than 64 to MODE_LEN gets SLVERR and changes
-nothing. SLOT_STATE fields other than the state keep their values when a
+MODE_LEN takes bits 6:0 and ignores the rest. A write whose bits 6:0 are 0
+or more than 64 gets SLVERR and changes nothing. SLOT_STATE fields other than the state keep their values when a
 slot retires, until it is submitted again. Addresses that no register
 holds, SLOT_STATE of slots at or above NUM_SLOTS, and 0x1000 to 0x7FFF get
 SLVERR, and reads there return 0.
+
+STATUS.running rises within 8 clk cycles of the write that starts the
+engine. STATUS.void and an error bit are set within 64 cycles of the
+failing word's slot in the north window. geom_err is set within 8 cycles,
+and FRAME counts within 4, of a frame-end command. An interrupt output
+follows its registers within 8 clk cycles.
 
 Collision status
 ----------------
@@ -634,8 +679,8 @@ COLLIDED exists in revision 2. In revision 1, 0x074 is an unmapped
 address (SLVERR, reads return 0).
 
 Bit s of COLLIDED is set when a frame end brings back slot s's collision
-flag, that is, when in the frame just ended a pixel matched slot s's
-pending region while its owner was active (see Pixel rules, for every
+flag, that is, when in the frame just ended slot s's pending region was the
+winner for a pixel whose owner was active (see Pixel rules, for every
 policy). The bit is sticky. It stays set while the slot goes on to ACTIVE,
 retires and becomes FREE, and it is cleared only when a submission
 allocates slot s. The host can therefore read it in its handler of the
@@ -716,7 +761,8 @@ Interrupts
 
 Both interrupts are levels from registers on aclk.
 
-- ``irq_slot_done`` is the OR of DONE and DONE_EN.
+- ``irq_slot_done`` is high while any DONE bit whose DONE_EN bit is set is
+  1.
 - ``irq_error`` is high while CTRL.error_irq_en is set and any of
   STATUS.underrun, overflow or framing is set. STATUS.geom_err raises no
   interrupt.
@@ -792,11 +838,14 @@ Errors
      - Bit
      - Outcome
    * - underrun
-     - a word is not in the input buffer when an active line needs it
+     - a word is not in the input buffer when an active line needs it. A
+       word is in time if it is taken at least 15 clk cycles before its
+       slot in the north window, whatever its pair partner does.
      - STATUS[8]
      - frame void from that word
    * - overflow
-     - a result arrives while the writeback buffer is full
+     - a result arrives while the writeback buffer has no place for it
+       (two for a frame's first result, see Writeback stream)
      - STATUS[9]
      - frame void from that word, result dropped
    * - framing
@@ -813,7 +862,7 @@ Errors
      -
      - SLVERR, nothing changes
    * - bad mode length
-     - MODE_LEN write of 0 or more than 64
+     - MODE_LEN write whose bits 6:0 are 0 or more than 64
      -
      - SLVERR, nothing changes
    * - waveform in use
@@ -831,9 +880,12 @@ the failing word to the end of a void frame, every pixel gets code 00 while
 the north windows keep their timing, no more words go to the lanes, and no
 writeback word is sent. The input side discards words up to the next word
 with ``fb_rd_sof``, which it keeps as word 0 of the next frame (in the early
-case, that is the failing word itself). At the void frame's end the chain
-runs but its result is ignored, so no slot changes state and no frame
-counter advances. STATUS.void is high while the frame is void, and the next
+case, that is the failing word itself). Every word with ``fb_rd_sof``
+starts a frame, so a misframed stream gives one frame for each mark. At an
+overflow the lanes have already taken up to eight words after the failing
+word. Their results are dropped, and their collision flags may or may not
+count. At the void frame's end the chain runs but its result is ignored, so
+no slot changes state and no frame counter advances. STATUS.void is high while the frame is void, and the next
 frame runs normally if its word 0 is in place.
 
 Where requests meet
@@ -877,8 +929,11 @@ Where requests meet
      - the pending region's policy decides (see Pixel rules)
    * - host request for a pixel owned by an active slot
      - the request plane keeps it and the DMA does not use it while the
-       pixel is owned, so the pixel finishes at the target fixed at its
-       claim. The request takes effect through a later update.
+       pixel's target is fixed, so the pixel finishes at that target. The
+       request takes effect through a later update. A merge region leaves
+       the pixel with the active slot, a defer region waits, and a restart
+       region drives it a whole waveform to the request from the region's
+       first driving frame (see Pixel rules).
    * - the same, with a DMA that ignores the planes
      - the engine drives the owned pixel by whatever target it reads in
        that frame, and current takes that target at the slot's last frame.
@@ -898,8 +953,8 @@ Where requests meet
    * - geometry write and a frame-end command
      - a write applied strictly before the command's cycle is copied at
        it, a later one at the next command
-   * - CTRL.enable cleared and set again within one frame, before the end of
-       its vertical blanking
+   * - CTRL.enable cleared and set again within one frame, both writes
+       applied before the last cycle of its vertical blanking
      - no effect
    * - reset in the middle of a transfer
      - see Reset

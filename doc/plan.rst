@@ -57,9 +57,10 @@ the package value, and the top never overrides it in the partitions.
 A submission can happen at any time. The host writes the rectangle, mode
 and policy and then writes SUBMIT, and the lowest-numbered free slot takes
 the values, together with the length of its mode at that moment. Every
-other change of slot state happens in the frame-end update, in which
-``wfe_slots`` walks every slot once using the count and collision flag that
-the chain brings back for it.
+other change of slot state happens in the frame-end update, which uses the
+count and collision flag that the chain brings back for each slot. The
+update changes every slot's state at one clock edge and then compacts the
+submission order, one entry a cycle.
 
 .. list-table:: Slot states and the frame-end update
    :header-rows: 1
@@ -128,14 +129,24 @@ The frame buffer has two planes, which is what keeps ownership consistent.
 The engine's writeback is the only writer of the state plane, and the host
 is the only writer of the request plane, which holds one requested level
 per pixel. The DMA builds each streamed word's target from the request
-plane when the pixel is not owned, and from the state plane when it is. An
-owned pixel's target is therefore fixed from its claim to its completion,
-and a request is never overwritten by a writeback. Note what this means for
-merge. The overlapping pixels finish the active slot's waveform to the
-level fixed at their claim, and a newer request for them is reached only by
-a later update that covers them. Defer waits until the overlap is gone and
-then claims every pixel, and restart gives the overlapping pixels a whole
-new waveform at once.
+plane when the pixel is not owned or its stored target equals its current
+level, and from the state plane otherwise. The engine writes an owned
+pixel with equal levels in one case only, when a region takes the pixel
+from another owner. That is how the newer request reaches the new owner.
+The engine sees the old owner's target in the claim frame, so it cannot
+pass on the request itself. It writes the target equal to current instead,
+the DMA brings the request in the next frame, and the new owner's first
+drive writes it back, because the engine writes every driven pixel. An
+owned pixel's target is therefore fixed from its owner's first drive to its
+completion, and a request is never overwritten by a writeback.
+
+Note what this means for the policies. Merge's overlapping pixels finish
+the active slot's waveform to the level fixed for them, and a newer request
+for them is reached only by a later update that covers them. Defer waits
+until the overlap is gone and then claims every pixel. Restart gives the
+overlapping pixels a whole new waveform at once, from the region's first
+driving frame to the request that the host wrote before it submitted the
+region.
 
 Pixel pipeline
 --------------
@@ -219,12 +230,26 @@ so each side moves one word per cycle whatever the pattern of gaps on the
 stream. The writeback buffer (``u_wbbuf0``, ``u_wbbuf1``) works the same
 way in the other direction. Its 64 data bits fill the macro word, and a
 store of 5 bits for each of 1,024 words would cost about 5,000 flops, so
-the buffer marks an unchanged pixel by writing ``16'h2000`` in its place
-(owned, with current equal to target), a word that no engine write can
-produce. The strobe is decoded from it at the port. The start-of-frame bit
-is kept as the index of the word that carries it, since one frame of at
-least 2,400 words never has two such words in the buffer. The input
-buffer keeps its start-of-frame bits the same way.
+the buffer uses two state words that no engine write can produce. The
+engine writes an unowned pixel only at a completion, which sets current to
+target, or at a release, which sets target to current, so no unowned word
+with different levels is ever written. ``16'h0010`` in a pixel's place
+marks an unchanged pixel, and the strobe is decoded from it at the port. A
+frame's first result is stored after a word whose pixel 0 is ``16'h0020``,
+which takes a place of its own and gives the next word its start-of-frame
+bit as it leaves the macros. A void frame can be a few words long, so the
+buffer must hold any number of frame starts, and a list of their indices
+would not. The MARK word enters the staging register in the result's
+cycle, and the result waits one cycle in a hold register. The hold always
+empties before a frame's first result, because that result follows the
+vertical blanking.
+
+The input buffer keeps the indices of its start-of-frame words in a list
+of four. A correctly framed stream has at most one such word in the
+buffer, since a frame holds at least 2,400 words, but a misframed stream
+can have many, and each must start a frame. So ``fb_rd_ready`` falls while
+two are held. The ready register sees the list three cycles late, so two
+more can arrive, and the list holds four.
 
 The sequencer drains at most one word per cycle, so a full input buffer
 covers at least 1,024 cycles of DMA stall, which is 1,024 / 832 = 1.23
@@ -288,7 +313,7 @@ cycles from NUM_SLOTS.
    * - chain latency (start register, two per partition, end register)
      - 10
      - 10
-   * - slot update, one slot per cycle
+   * - slot update at one edge, then order compaction, one entry per cycle
      - NUM_SLOTS
      - 32
    * - ``OP_TABLE_START``
@@ -744,11 +769,6 @@ flops in each partition chain, the top's chains are 4,629 or 4,630 flops
 long. The reset synchronizer and the six partition and band reset
 registers stay plain ``sg13g2_dfrbpq`` flops.
 
-In revision 2 the 32 COLLIDED flops join chain 2 in the top's segment,
-between ``u_slots`` ``pending_mask[28]`` and ``slot_state[30]``, which are
-clocked from the control tap's tree like the new flops, so the chain grows
-by 32 flops and needs no new lockup latch.
-
 Power
 -----
 
@@ -1071,106 +1091,27 @@ spacing, the scan shift simulation and the four-state reset simulation are
 the project's own scripts. The testbench's sustained workload prints
 ``FIGURE pixels_per_cycle``, which must be 4.0.
 
-Revision 2: collision status
-----------------------------
+Collision status
+----------------
 
-Release 1.1 is revision 1. The host driver cannot see which regions
-collided, so it cannot tell a deferred region from one that is slow to
-become active, nor find the slots whose restart cut another slot's waveform
-short. Revision 2 adds that status, the COLLIDED register of the
-Cerredo-WFE interface (section Collision status), and reads 0x57464502 at
-ID. The partition is unchanged, because the flags already ride bit 31 of
-the chain word, and ``u_slots`` already holds them in ``collision`` once the
-chain has returned.
+The host driver cannot see which regions collided, so without help it
+cannot tell a deferred region from one that is slow to become active, nor
+find the slots whose restart cut another slot's waveform short. The
+COLLIDED register of the Cerredo-WFE interface (section Collision status)
+gives that status, and ID reads 0x57464502. The partition needs nothing new,
+because the flags already ride bit 31 of the chain word, and ``u_slots``
+already holds them in ``collision`` once the chain has returned.
 
-In the RTL, ``u_slots`` passes three signals to ``u_regs``: the cycle in
-which the frame-end work decides the update (``collect_done``), the
-collected flags (``collision_flags``) and the one-hot allocation of a slot
+``u_slots`` passes three signals to ``u_regs``: the cycle in which the
+frame-end work decides the update (``collect_done``), the collected flags
+(``collision_flags``) and the one-hot allocation of a slot
 (``allocate_mask``, the enables of the entry clock gates). ``u_regs`` keeps
 ``collided_bits``, sets it from the flags in the decide cycle and clears
 the allocated slot's bit, the allocation winning. The flags are stable from
 the chain's return to the update, so all bits change at one edge.
 
-Revision 2 is made as an ECO on the released top, so the release stays
-exactly as built. rtl/, tb/ and the flow scripts of release 1.1 are
-unchanged and ``make`` still builds the released database from them. The
-RTL and testbench changes are patches in eco/, which ``make eco-sources``
-applies to a copy in build/eco, and ``make eco-synth`` synthesizes that copy
-with the release's settings as the reference for equivalence. The ECO
-itself is a script on the released final database (flow/wfe_eco):
-
-- The netlist is patched at the D pins of the registers whose next state
-  changes. ``read_data`` gains an OR term for a read of 0x074,
-  ``read_error`` and ``write_error`` an AND term (0x074 was unmapped), and
-  the two ID bits that change a gate each. We do not copy the changed
-  registers' fan-in cones from the new synthesis, because ``read_data``'s
-  cone is the whole register read mux, about 500 cells. The new terms
-  take a read only where neither the slot read nor the wave state is set,
-  and a write only where neither the submit nor the wave state is. In the
-  legal states of the one-hot request state that is the idle state, as in
-  the RTL; in the states that the encoding never reaches it is what the
-  synthesis of the patched RTL does, so equivalence holds for every state,
-  which is what ``equiv`` proves.
-- The 32 new flops are scan flops spliced between two flops of one of the
-  top's chains that share an ungated clk net, so no lockup latch is needed
-  and that chain grows by 32.
-- Every existing clock leaf already drives eight pins, the kit's fanout
-  limit, and a gated leaf would miss the set. The new flops therefore get
-  four leaf buffers of their own on an ungated net of the control tap's
-  tree that has free fanout, with delay ahead of them up to the branch's
-  mean arrival, as the leaf balance does. The reset tree is full the same
-  way, so they get reset leaves of their own at the tree's depth.
-- Unchanged cells are locked, and the new cells are placed in the control
-  block, where fill cells make way for them. The release's router ran
-  other nets' Metal2 over those fill cells, so a new cell stands only where
-  no other net's Metal1 lies over it and each of its pins has a Via1 spot
-  clear of other nets' Metal2, with every spot clear of the clock
-  network's Metal2. The rule is applied before the clock leaves are
-  balanced, so the balance sees the cells where they stay.
-- The changed nets are routed in a scratch session from the released DEF,
-  with every unchanged net held as special wiring, and only their wiring is
-  spliced into the patched database. The router's incremental session on
-  the routed database cannot be used here, because it reroutes and moves
-  unchanged nets, the clock trunks among them. The router picks a pin's
-  access point once for every instance of a cell, not for each instance's
-  surroundings, so a few held signal nets still lie on the landing of a new
-  pin. Those nets, named in the router's markers, are routed again with
-  the changed nets and listed (``eco_released_nets.txt``), and they count
-  among the nets rerouted. A clock net is never routed again: a marker
-  against one stops the stage.
-- Antenna, setup and hold repair touch only the changed nets, and fill and
-  the GDS follow as in the release.
-
-.. list-table:: ECO estimate, the basis of the goals in ``signoff/wfe_eco.toml``
-   :header-rows: 1
-   :widths: 52 16 16
-
-   * - Part
-     - Cells added
-     - Nets rerouted
-   * - COLLIDED flops and their set and clear logic
-     - 32 + 64
-     - 100
-   * - read decode, ``read_data``, ``read_error``, ``write_error`` and ID
-       terms
-     - 40
-     - 80
-   * - existing nets that gain loads (flags, work state, allocations,
-       read address and state)
-     -
-     - 60
-   * - clock and reset leaves, their delay, the scan splice
-     - 12
-     - 15
-   * - hold buffers and diodes
-     - up to 50
-     - up to 50
-   * - total
-     - about 200, goal at most 250
-     - about 300, goal at most 400
-
-The ECO is judged by ``signoff/wfe_eco.toml``, which includes the locked
-top limits unchanged, names the patched RTL as the design and its
-synthesis as the reference, and keeps outline, pins, pin order, ports,
-placement, clock tree and the TopMetal1 and TopMetal2 layers frozen
-against the released database, except for the new cells.
+Release 1.2 added the register as an ECO on release 1.1's routed top. From
+release 1.3 on it is built from rtl/ with the rest of the design. The ECO's
+patches and scripts (eco/, flow/wfe_eco, scripts/eco_checks.mk and
+signoff/wfe_eco.toml) stay in the tree outside the build and CI, and they
+run at commit 8d67ecd.

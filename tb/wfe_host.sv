@@ -238,13 +238,13 @@ package wfe_host;
       return low + int'($urandom % 32'(high - low + 1));
     endfunction
 
-    // Streamed word: the target of an unowned pixel comes from the request plane
+    // Streamed word: the target comes from the request plane unless an owner has fixed it (owned, target not current)
     function logic [63:0] form_word(int index, bit target_from_request);
       logic [63:0] word;
       for (int p = 0; p < 4; p++) begin
         int pixel = (index * 4 + p) % PLANE_PIXELS;
         logic [15:0] state = state_plane[pixel];
-        if (!state[13] || target_from_request) state[7:4] = request_plane[pixel];
+        if (!state[13] || state[7:4] == state[3:0] || target_from_request) state[7:4] = request_plane[pixel];
         word[16 * p +: 16] = state;
       end
       return word;

@@ -67,12 +67,13 @@ package wfe_model;
     bit collision [32];
 
     // How often each rule applied, so that runs can show they reached their cases
-    localparam int CASES = 20;
+    localparam int CASES = 22;
     longint case_count [CASES];
     string case_name [CASES] = '{"claim", "claim kept", "restart", "merge collision", "defer collision", "drive",
                                  "completion", "pending kept", "release", "overlap", "activation", "pending retired",
                                  "last-frame retirement", "zero-count retirement", "defer held", "quarantine freed",
-                                 "void frame end", "refused in quarantine", "refused when full", "refused rectangle"};
+                                 "void frame end", "refused in quarantine", "refused when full", "refused rectangle",
+                                 "claim from another owner", "settled release"};
 
     // Copy of the slot state for the two readings of an access in blanking
     slot_t saved_slot [32];
@@ -242,6 +243,7 @@ package wfe_model;
       bit owner_pending = owned && tab_pending[owner];
       int winner = -1;
       bit claimed = 0;
+      bit driven = 0;
 
       state_out = state_in;
       code = 2'b00;
@@ -262,6 +264,7 @@ package wfe_model;
           if (tab_rect[winner].policy == int'(POLICY_RESTART)) begin
             state_out[13] = 1'b1;
             state_out[12:8] = 5'(claimer);
+            state_out[7:4] = current;
             count[claimer]++;
             claimed = 1;
             case_count[2]++;
@@ -269,8 +272,13 @@ package wfe_model;
             case_count[tab_rect[winner].policy == int'(POLICY_DEFER) ? 4 : 3]++;
           end
         end else begin
+          // Taken from another owner: the target is left open for the DMA to bring the request
           state_out[13] = 1'b1;
           state_out[12:8] = 5'(claimer);
+          if (owned && owner != claimer) begin
+            state_out[7:4] = current;
+            case_count[20]++;
+          end
           count[claimer]++;
           claimed = 1;
           case_count[(owned && owner == claimer) ? 1 : 0]++;
@@ -279,11 +287,16 @@ package wfe_model;
 
       // Drive, keep or release
       if (!claimed) begin
-        if (owner_active) begin
+        if (owner_active && target == current) begin
+          // The request came back equal to the level, so the pixel needs no waveform
+          state_out[13] = 1'b0;
+          case_count[21]++;
+        end else if (owner_active) begin
           logic [31:0] row = tab_lut[owner][current];
           code = row[2 * target +: 2];
           known = tab_lut_known[owner][current];
           count[owner]++;
+          driven = 1;
           case_count[5]++;
           if (tab_last[owner]) begin
             state_out[3:0] = target;
@@ -295,11 +308,13 @@ package wfe_model;
           case_count[7]++;
         end else if (owned) begin
           state_out[13] = 1'b0;
+          state_out[7:4] = current;
           case_count[8]++;
         end
       end
 
-      write = (state_out != state_in);
+      // A driven pixel is written as read, so that the target the DMA brought is fixed in the state plane
+      write = (state_out != state_in) || driven;
     endfunction
 
     // A lane may have flagged a pixel whose result an overflow dropped

@@ -247,16 +247,42 @@ module wfe_tb;
   int     dma_stall_at = -1;
   bit     dma_stalled = 0;
   bit     dma_release = 0;
+  bit     dma_release_in_frame = 0;
   bit     dma_stop_at_frame_end = 0;
+  int     dma_frames = 0;
+
+  // Extra fb_rd_sof marks on the words of one stream frame, for a misframed stream
+  int     dma_mark_frame = -1;
+  int     dma_marks [$];
+
+  // Port log: words taken, and the count and cycle of every marked word
+  longint rd_taken = 0;
+  longint rd_sof_index [$];
+  longint rd_sof_time [$];
 
   always @(posedge clk) begin
     dma_taken = fb_rd_valid && fb_rd_ready;
     if (dma_taken) begin
       accepted.push_back('{data: fb_rd_data, sof: fb_rd_sof, marker: 1'b0, t: cycle});
+      if (fb_rd_sof) begin
+        rd_sof_index.push_back(rd_taken);
+        rd_sof_time.push_back(cycle);
+      end
+      rd_taken++;
     end
   end
 
+  function automatic bit dma_marked(int index);
+    if (index == 0) return 1;
+    if (dma_frames != dma_mark_frame) return 0;
+    foreach (dma_marks[i]) begin
+      if (dma_marks[i] == index) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void dma_next_frame();
+    dma_frames++;
     dma_index = 0;
     dma_frame_size = (dma_size_queue.size() > 0) ? dma_size_queue.pop_front() : dma_default_words;
     if (dma_stop_at_frame_end) begin
@@ -283,7 +309,7 @@ module wfe_tb;
     if (dma_stalled && dma_release) begin
       dma_stalled = 0;
       dma_release = 0;
-      if (dma_index != 0) dma_next_frame();
+      if (dma_index != 0 && !dma_release_in_frame) dma_next_frame();
     end
 
     if (!dma_present && dma_run && !dma_stalled) begin
@@ -297,7 +323,7 @@ module wfe_tb;
     end
     fb_rd_valid <= dma_present;
     fb_rd_data <= dma_word;
-    fb_rd_sof <= dma_present && dma_index == 0;
+    fb_rd_sof <= dma_present && dma_marked(dma_index);
   end
 
   // Writeback sink
@@ -311,6 +337,7 @@ module wfe_tb;
   wb_word_t wb_words [$];
   int     sink_mode = 0;
   bit     sink_hold = 0;
+  int     sink_hold_last = 0;
   int     sink_burst = 0;
   int     sink_burst_limit = 25;
   bit     sink_taken = 0;
@@ -318,6 +345,12 @@ module wfe_tb;
   bit     wb_synced = 0;
   bit     wb_stalled = 0;
   logic [68:0] wb_held = '0;
+  longint sink_free_from = 0;
+
+  // Port log: words taken, the count at every fb_wb_sof, and the cycle of the last word
+  longint wb_taken = 0;
+  longint wb_sof_index [$];
+  longint wb_last_cycle = 0;
 
   always @(posedge clk) begin
     if (rst_n && wb_stalled && !(fb_wb_valid && {fb_wb_sof, fb_wb_strb, fb_wb_data} == wb_held)) begin
@@ -339,6 +372,9 @@ module wfe_tb;
       end
       wb_index++;
       wb_words.push_back('{data: fb_wb_data, strobe: fb_wb_strb, sof: fb_wb_sof, t: cycle});
+      if (fb_wb_sof) wb_sof_index.push_back(wb_taken);
+      wb_taken++;
+      wb_last_cycle = cycle;
     end
   end
 
@@ -354,7 +390,11 @@ module wfe_tb;
       sink_burst = 0;
       sink_burst_limit = (sink_mode == 1) ? 25 : host.rand_range(25, 40);
     end
-    if (sink_hold) ready = 0;
+    // A frame's last word of sink_hold_last words can be held alone in the port
+    if (sink_hold || (sink_hold_last > 0 && wb_synced && wb_index == sink_hold_last - 1)) begin
+      ready = 0;
+      sink_free_from = cycle;
+    end
     fb_wb_ready <= ready;
   end
 
@@ -381,6 +421,23 @@ module wfe_tb;
   bit     mon_in_window = 0;
   int     mon_ring = 0;
   longint chk_seq = 0;
+
+  // Each frame start, with the read port's word count 12 cycles before it, where the frame's word 0 is still in
+  // the input buffer whatever the pipeline's length
+  localparam int TAKE_LEAD = 12;
+  localparam int TAKE_HISTORY = 16;
+  longint frame_start_time [$];
+  longint frame_start_taken [$];
+  longint rd_taken_before [TAKE_HISTORY];
+
+  always @(posedge clk) begin
+    if (src_frame_start && src_line_valid) begin
+      frame_start_time.push_back(cycle);
+      frame_start_taken.push_back(rd_taken_before[int'((cycle + TAKE_HISTORY - TAKE_LEAD) % TAKE_HISTORY)]);
+    end
+  end
+
+  always @(negedge clk) rd_taken_before[int'(cycle % TAKE_HISTORY)] = rd_taken;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -694,6 +751,18 @@ module wfe_tb;
   // Words that can still reach the lanes after the result that an overflow drops
   localparam int OVERFLOW_IN_FLIGHT = 16;
 
+  // Engine state: started by an enable seen while idle, stopped at the check at the end of a vertical blanking.
+  // The check lies in the last STOP_CHECK_SPAN cycles before the next frame's first window, and a CTRL write that
+  // meets that span is resolved by whether the next frame came in the same epoch.
+  localparam int STOP_CHECK_SPAN = 64;
+  bit     engine_running = 0;
+  bit     stop_check_pending = 0;
+  longint stop_check_lo = 0;
+  longint stop_check_hi = 0;
+
+  // Writeback data of a pixel whose strobe is clear: unowned with target and current apart
+  localparam logic [15:0] UNWRITTEN_MARK = 16'h0010;
+
   function automatic bit is_submit(host_event_t ev);
     return ev.write && ev.address == REG_SUBMIT;
   endfunction
@@ -804,6 +873,15 @@ module wfe_tb;
       end
     end
 
+    // A CTRL write that meets the stop check: the north port shows which came first
+    if (ev.address == REG_CTRL && stop_check_pending && ev.t_done >= stop_check_lo && ev.t_req <= stop_check_hi) begin
+      bit stopped = stop_observed(ev);
+      if (stopped && enabled_before && ev.data[0]) fail($sformatf("engine stopped at the check beside a CTRL write at cycle %0d, with enable set throughout", ev.t_req));
+      if (!stopped && !enabled_before && !ev.data[0]) fail($sformatf("engine ran on past the check beside a CTRL write at cycle %0d, with enable clear throughout", ev.t_req));
+      stop_check_pending = 0;
+      if (stopped) engine_running = 0;
+    end
+
     expect_resp = model.write_access(ev.address, ev.data, ev.strobe, submitted);
     if (ev.resp != expect_resp) begin
       fail($sformatf("AXI write 0x%04h data 0x%08h at cycle %0d: resp %0d, expected %0d", ev.address, ev.data,
@@ -811,12 +889,35 @@ module wfe_tb;
     end
     if (ev.address == REG_DONE || ev.address == REG_DONE_EN) last_irq_write = ev.t_done;
 
-    // Enable: a void frame end, then the input discards up to the first sof
-    if (ev.address == REG_CTRL && !enabled_before && model.ctrl[0]) begin
+    // Start from idle: a void frame end, then the input discards up to the first sof
+    if (ev.address == REG_CTRL && !engine_running && model.ctrl[0]) begin
+      longint blanking;
+      engine_running = 1;
       model.frame_ends = 0;
       load_shadow();
       void'(model.frame_end(1));
       cons_discarding = 1;
+      blanking = longint'(shadow[2] - shadow[3]) * shadow[0];
+      stop_check_pending = 1;
+      stop_check_lo = ev.t_req + blanking - STOP_CHECK_SPAN;
+      stop_check_hi = ev.t_done + blanking + STOP_CHECK_SPAN;
+    end
+  endfunction
+
+  // Whether the engine stopped at the pending check, from the epoch of the frame that followed it
+  function automatic bit stop_observed(host_event_t ev);
+    if (chk_seq >= mon_seq) begin
+      fail($sformatf("bench: CTRL write at cycle %0d beside a stop check resolved before the next frame began", ev.t_req));
+      return 0;
+    end
+    return rec_epoch[int'(chk_seq % RING)] != previous_epoch;
+  endfunction
+
+  // The stop check, once an access comes after it
+  function automatic void pass_stop_check(longint t);
+    if (stop_check_pending && t > stop_check_hi) begin
+      stop_check_pending = 0;
+      if (!model.ctrl[0]) engine_running = 0;
     end
   endfunction
 
@@ -826,6 +927,7 @@ module wfe_tb;
   endfunction
 
   function automatic void take_event(int zone);
+    pass_stop_check(events[0].t_req);
     apply_event(events[0], zone);
     void'(events.pop_front());
   endfunction
@@ -915,6 +1017,9 @@ module wfe_tb;
       take_event(zone);
     end
     if (!frame_updated) do_update();
+    stop_check_pending = 1;
+    stop_check_hi = frame_last_start + previous_shadow[0] + longint'(shadow[2] - shadow[3]) * shadow[0];
+    stop_check_lo = stop_check_hi - STOP_CHECK_SPAN;
     return 1;
   endfunction
 
@@ -1019,7 +1124,7 @@ module wfe_tb;
     // Where the void point is observed, the next frame's start bounds this frame's writeback
     if (peek_uncertain) return mon_seq > chk_seq + 1 || cycle > rec_start[r][0] + longint'(al) * shadow[0] + 12000;
     if (wb_words.size() >= peek_void_at) return 1;
-    if (cycle > rec_start[r][0] + longint'(al) * shadow[0] + 4000) begin
+    if (cycle > rec_start[r][0] + longint'(al) * shadow[0] + 4000 && cycle > sink_free_from + 4000) begin
       fail($sformatf("frame %0d.%0d: only %0d of %0d writeback words arrived", rec_epoch[r], rec_frame[r],
                      wb_words.size(), peek_void_at));
       return 1;
@@ -1090,8 +1195,9 @@ module wfe_tb;
           cause = "underrun, stream word late";
         end
       end
+      // An overflow at word 0 comes after the frame has taken that word, so its sof starts no frame
       if (void_at < peek_void_at) begin
-        peek_used = peek_k[void_at];
+        peek_used = peek_k[void_at] + ((cause == "overflow" && void_at == 0) ? 1 : 0);
         peek_discarding = 1;
       end
     end
@@ -1122,8 +1228,8 @@ module wfe_tb;
           wb_word_t seen_wb = wb_words.pop_front();
           for (int p = 0; p < 4; p++) begin
             int kind = -1;
-            // An unchanged pixel carries the marker 16'h2000, which the DMA never writes
-            logic [15:0] expect_data = strobe[p] ? word_out[16 * p +: 16] : 16'h2000;
+            // An unchanged pixel carries the marker 16'h0010, which the engine never writes
+            logic [15:0] expect_data = strobe[p] ? word_out[16 * p +: 16] : UNWRITTEN_MARK;
             if (seen_wb.strobe[p] != strobe[p]) kind = 0;
             else if (seen_wb.data[16 * p +: 16] != expect_data) kind = strobe[p] ? 1 : 2;
             if (kind >= 0) begin
@@ -1228,6 +1334,13 @@ module wfe_tb;
         r = int'(chk_seq % RING);
         if (rec_windows[r] == 0) return;
         process_events_before(rec_start[r][0]);
+        if (stop_check_pending && rec_start[r][0] > stop_check_lo) begin
+          if (!model.ctrl[0] && rec_epoch[r] == previous_epoch) begin
+            fail($sformatf("frame %0d.%0d ran after a stop check with CTRL.enable clear", rec_epoch[r], rec_frame[r]));
+          end
+          stop_check_pending = 0;
+          if (!model.ctrl[0]) engine_running = 0;
+        end
         if (!frame_ready(r)) return;
         check_frame(r);
         chk_phase = 1;
@@ -1254,6 +1367,8 @@ module wfe_tb;
     wb_words.delete();
     events.delete();
     model.reset_state();
+    engine_running = 0;
+    stop_check_pending = 0;
     shadow = '{832, 800, 2410, 2400};
     previous_epoch = -1;
     chk_phase = 0;
@@ -1530,15 +1645,21 @@ module wfe_tb;
   localparam int S1_X1 = 3111;
   localparam int S1_Y = 1;
 
-  task automatic check_s1_pixels(logic [15:0] mask, logic [15:0] value, string what);
+  // State plane of a band on one line, under a mask
+  task automatic check_band(int x0, int x1, int y, logic [15:0] mask, logic [15:0] value, string what);
     int wrong = 0;
-    for (int x = S1_X0; x <= S1_X1; x++) begin
-      logic [15:0] state = host.state_plane[host.pixel_index(x, S1_Y)];
+    for (int x = x0; x <= x1; x++) begin
+      logic [15:0] state = host.state_plane[host.pixel_index(x, y)];
       if ((state & mask) != (value & mask)) begin
-        if (wrong == 0) fail($sformatf("S1 %s: pixel (%0d,%0d) state 0x%04h, expected 0x%04h under mask 0x%04h", what, x, S1_Y, state, value, mask));
+        if (wrong == 0) fail($sformatf("%s: pixel (%0d,%0d) state 0x%04h, expected 0x%04h under mask 0x%04h", what, x, y, state, value, mask));
         wrong++;
       end
     end
+    if (wrong > 1) fail($sformatf("%s: %0d pixels of %0d..%0d on line %0d in the wrong state", what, wrong, x0, x1, y));
+  endtask
+
+  task automatic check_s1_pixels(logic [15:0] mask, logic [15:0] value, string what);
+    check_band(S1_X0, S1_X1, S1_Y, mask, value, {"S1 ", what});
   endtask
 
   task automatic wait_slot_frame(int slot_number, logic [2:0] state, bit last, string what);
@@ -1582,6 +1703,148 @@ module wfe_tb;
              a, S1_X0, S1_X1, S1_Y, b);
   endtask
 
+  // A newer request written under an active slot, then a region of each policy over its band. Restart takes the
+  // band at once and drives it a whole waveform to the newer request, whether the slot is in an earlier frame or
+  // in its last one, and releases the pixels whose request is their own level in its first driving frame. Merge
+  // leaves the band to the slot, which finishes at its own target, and a later update reaches the request. Defer
+  // waits for the slot and then drives the band to the request. The defer region also claims free pixels beside the
+  // band while it is held, a newer merge region of one frame takes half of them from it, and the defer region is
+  // held again while that region is active.
+  localparam int NEWER_Y = 1;
+  localparam int NEWER_WIDTH = 100;
+  localparam int NEWER_RESTART_X = 1000;
+  localparam int NEWER_SETTLED_X = 1090;
+  localparam int NEWER_LAST_X = 1200;
+  localparam int NEWER_MERGE_X = 1400;
+  localparam int NEWER_DEFER_X = 1600;
+  localparam int NEWER_FREE_X = 1700;
+  localparam int NEWER_TAKEN_X = 1750;
+
+  function automatic logic [15:0] owned_state(int slot_number, logic [3:0] target, logic [3:0] level);
+    return {3'b001, 5'(slot_number), target, level};
+  endfunction
+
+  task automatic expect_slot(int slot_number, logic [2:0] state, string what);
+    logic [31:0] data;
+    host.read_slot_state(slot_number, data);
+    if (data[2:0] != state) fail($sformatf("%s: slot %0d in state %0d, expected %0d", what, slot_number, data[2:0], state));
+  endtask
+
+  task automatic next_frame();
+    host.wait_frame();
+    host.wait_safe(600);
+  endtask
+
+  task automatic newer_requests();
+    int bands [4] = '{NEWER_RESTART_X, NEWER_LAST_X, NEWER_MERGE_X, NEWER_DEFER_X};
+    int owners [4];
+    int restart, last_restart, merge, defer, later, taker;
+    logic [1:0] resp;
+    host.wait_idle_slots(12);
+    host.wait_frame();
+    host.wait_safe(600);
+    for (int x = NEWER_FREE_X; x < NEWER_FREE_X + NEWER_WIDTH; x++) host.state_plane[host.pixel_index(x, NEWER_Y)] = 16'h0000;
+    host.request_rect(NEWER_FREE_X, NEWER_FREE_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 9);
+
+    // Bands at level 0, each owned from the next frame by a slot of mode 0 with four frames
+    foreach (bands[b]) begin
+      for (int x = bands[b]; x < bands[b] + NEWER_WIDTH; x++) host.state_plane[host.pixel_index(x, NEWER_Y)] = 16'h0000;
+      host.request_rect(bands[b], bands[b] + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, b == 1 ? 15 : 6);
+    end
+    host.reg_write(REG_MODE_LEN, 32'd4);
+    foreach (bands[b]) begin
+      host.submit_region(bands[b], bands[b] + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 0, POLICY_MERGE, owners[b], resp);
+      if (resp != OKAY) fail("newer request: owner region refused");
+    end
+    next_frame();
+    next_frame();
+    foreach (owners[b]) expect_slot(owners[b], SLOT_ACTIVE, "newer request owner");
+
+    // Owners in frame 1: request 12, then a region of each policy
+    next_frame();
+    host.request_rect(NEWER_RESTART_X, NEWER_SETTLED_X - 1, NEWER_Y, NEWER_Y, 12);
+    host.request_rect(NEWER_SETTLED_X, NEWER_RESTART_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 0);
+    host.request_rect(NEWER_MERGE_X, NEWER_MERGE_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 12);
+    host.request_rect(NEWER_DEFER_X, NEWER_DEFER_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 12);
+    host.submit_region(NEWER_RESTART_X, NEWER_RESTART_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 0, POLICY_RESTART, restart, resp);
+    host.submit_region(NEWER_MERGE_X, NEWER_MERGE_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 0, POLICY_MERGE, merge, resp);
+    host.submit_region(NEWER_DEFER_X, NEWER_FREE_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 0, POLICY_DEFER, defer, resp);
+
+    // Owners in frame 2, the one before the last: request 5 and a restart region over the second band, and a merge
+    // region over pixels that the held defer region claims in this frame
+    next_frame();
+    host.request_rect(NEWER_LAST_X, NEWER_LAST_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 5);
+    host.submit_region(NEWER_LAST_X, NEWER_LAST_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 0, POLICY_RESTART, last_restart, resp);
+    host.request_rect(NEWER_TAKEN_X, NEWER_FREE_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 11);
+    host.submit_region(NEWER_TAKEN_X, NEWER_FREE_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 3, POLICY_MERGE, taker, resp);
+
+    // Owners in their last frame
+    next_frame();
+    check_band(NEWER_RESTART_X, NEWER_RESTART_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(restart, 4'd0, 4'd0),
+               "restart over an active slot, after its pending frame");
+    check_band(NEWER_MERGE_X, NEWER_MERGE_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(owners[2], 4'd6, 4'd0),
+               "merge over an active slot, after its pending frame");
+    check_band(NEWER_DEFER_X, NEWER_DEFER_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(owners[3], 4'd6, 4'd0),
+               "defer over an active slot, after its pending frame");
+    expect_slot(merge, SLOT_QUARANTINE, "merge region wholly inside an active slot, after its pending frame");
+    expect_slot(defer, SLOT_PENDING, "defer region inside an active slot, after its pending frame");
+    check_band(NEWER_FREE_X, NEWER_TAKEN_X - 1, NEWER_Y, 16'h3FFF, owned_state(defer, 4'd9, 4'd0),
+               "held defer region, its free pixels after its pending frame");
+    check_band(NEWER_TAKEN_X, NEWER_FREE_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(defer, 4'd11, 4'd0),
+               "held defer region, its free pixels with a newer request after its pending frame");
+
+    // Restart regions driving, owners done
+    next_frame();
+    check_band(NEWER_RESTART_X, NEWER_SETTLED_X - 1, NEWER_Y, 16'h3FFF, owned_state(restart, 4'd12, 4'd0),
+               "restart over an active slot, after its first driving frame");
+    check_band(NEWER_SETTLED_X, NEWER_RESTART_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h0000,
+               "restart over an active slot, pixels requested at their own level after its first driving frame");
+    check_band(NEWER_LAST_X, NEWER_LAST_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(last_restart, 4'd0, 4'd0),
+               "restart over a slot in its last frame, after its pending frame");
+    check_band(NEWER_MERGE_X, NEWER_MERGE_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h0066,
+               "merge over an active slot, after the slot's last frame");
+    check_band(NEWER_DEFER_X, NEWER_DEFER_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h0066,
+               "defer over an active slot, after the slot's last frame");
+    expect_slot(defer, SLOT_PENDING, "defer region after the slot's last frame");
+    check_band(NEWER_FREE_X, NEWER_TAKEN_X - 1, NEWER_Y, 16'h3FFF, owned_state(defer, 4'd9, 4'd0),
+               "held defer region, its own pixels after a second frame");
+    check_band(NEWER_TAKEN_X, NEWER_FREE_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(taker, 4'd0, 4'd0),
+               "merge region taking pixels from a pending slot, after its pending frame");
+    host.submit_region(NEWER_MERGE_X, NEWER_MERGE_X + NEWER_WIDTH - 1, NEWER_Y, NEWER_Y, 0, POLICY_MERGE, later, resp);
+
+    next_frame();
+    check_band(NEWER_LAST_X, NEWER_LAST_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(last_restart, 4'd5, 4'd0),
+               "restart over a slot in its last frame, after its first driving frame");
+    check_band(NEWER_DEFER_X, NEWER_DEFER_X + NEWER_WIDTH - 1, NEWER_Y, 16'h3FFF, owned_state(defer, 4'd12, 4'd6),
+               "defer over an active slot, after its claim");
+    check_band(NEWER_TAKEN_X, NEWER_FREE_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h00BB,
+               "merge region taking pixels from a pending slot, after its one driving frame");
+    expect_slot(defer, SLOT_PENDING, "defer region beside the active merge region");
+    next_frame();
+    expect_slot(restart, SLOT_ACTIVE, "restart over an active slot, in its fourth driving frame");
+
+    // Every band ends at the newer request
+    next_frame();
+    check_band(NEWER_RESTART_X, NEWER_SETTLED_X - 1, NEWER_Y, 16'h20FF, 16'h00CC,
+               "restart over an active slot, after its last frame");
+    check_band(NEWER_SETTLED_X, NEWER_RESTART_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h0000,
+               "restart over an active slot, pixels requested at their own level after its last frame");
+    expect_slot(restart, SLOT_QUARANTINE, "restart over an active slot, after four driving frames");
+    next_frame();
+    check_band(NEWER_LAST_X, NEWER_LAST_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h0055,
+               "restart over a slot in its last frame, after its last frame");
+    for (int f = 0; f < 2; f++) next_frame();
+    check_band(NEWER_DEFER_X, NEWER_DEFER_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h00CC,
+               "defer over an active slot, after its last frame");
+    check_band(NEWER_FREE_X, NEWER_TAKEN_X - 1, NEWER_Y, 16'h20FF, 16'h0099,
+               "held defer region, its own pixels after its last frame");
+    check_band(NEWER_MERGE_X, NEWER_MERGE_X + NEWER_WIDTH - 1, NEWER_Y, 16'h20FF, 16'h00CC,
+               "later merge region, after its last frame");
+    host.read_all_slots();
+    $display("newer request 12 under active slots: restart slot %0d reached it, merge slot %0d left the band at 6 and slot %0d reached it later, defer slot %0d reached it after the owner; restart slot %0d over a slot in its last frame reached request 5; merge slot %0d took pixels from the pending defer slot and reached request 11",
+             restart, merge, later, defer, last_restart, taker);
+  endtask
+
   // Merge, defer and restart against an active slot, target change under it, release
   task automatic run_policies();
     int lengths [8] = '{6, 3, 2, 1, 4, 2, 2, 2};
@@ -1590,7 +1853,7 @@ module wfe_tb;
     logic [1:0] resp;
     logic [31:0] state_a;
     logic [31:0] state_d;
-    watchdog_cycles = 40000 + 40 * 4160;
+    watchdog_cycles = 40000 + 60 * 4160;
     start_run(0, 10);
     for (int x = S1_X0; x <= S1_X1; x++) begin
       int pixel = host.pixel_index(x, S1_Y);
@@ -1648,10 +1911,11 @@ module wfe_tb;
       host.wait_frame();
     end
     review_s1();
+    newer_requests();
     finish_run();
     if (deferred_frames < 2) fail($sformatf("defer region inside the active slot was pending for %0d frames only", deferred_frames));
     $display("defer region inside the active slot stayed pending for %0d frames", deferred_frames);
-    require_cases('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 14});
+    require_cases('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 14, 20, 21});
   endtask
 
   // Submissions around the frame-end command, and one answering irq_slot_done
@@ -2084,6 +2348,181 @@ module wfe_tb;
              al, aw, slots.size(), first_y0, last_y0, odd, al - 1);
   endtask
 
+  // Stop with enable cleared in mid-frame, seen on STATUS.running, with the sink always ready
+  task automatic stop_engine(string what);
+    host.wait_safe(300);
+    host.reg_write(REG_CTRL, 32'h2);
+    host.wait_cycles(host.bench_fl * host.bench_lc + 200);
+    host.expect_status(32'h0000_0001, 32'h0, what);
+  endtask
+
+  // FRAME over an enable cleared and set again between two stop checks, from the start of a frame
+  task automatic enable_toggle(int clear_at, int set_at, string what);
+    logic [31:0] frame_before;
+    logic [31:0] frame_after;
+    logic [31:0] frame_later;
+    longint start;
+    host.wait_frame();
+    start = frame_start_time[$];
+    while (cycle < start + clear_at) @(negedge clk);
+    host.reg_read(REG_FRAME, frame_before);
+    host.reg_write(REG_CTRL, 32'h2);
+    while (cycle < start + set_at) @(negedge clk);
+    host.reg_write(REG_CTRL, 32'h3);
+    host.reg_read(REG_FRAME, frame_after);
+    if (set_at < host.bench_al * host.bench_lc) host.wait_frame();
+    host.wait_safe(300);
+    host.reg_read(REG_FRAME, frame_later);
+    if (frame_after != frame_before + ((set_at < host.bench_al * host.bench_lc) ? 0 : 1) || frame_later != frame_before + 1) begin
+      fail($sformatf("%s: FRAME %0d before, %0d after and %0d one frame later, with enable cleared at %0d and set at %0d cycles into the frame",
+                     what, frame_before, frame_after, frame_later, clear_at, set_at));
+    end
+    if (frame_start_time[$] - start != longint'(host.bench_fl) * host.bench_lc) begin
+      fail($sformatf("%s: frame start %0d cycles after the previous one, expected %0d", what, frame_start_time[$] - start,
+                     host.bench_fl * host.bench_lc));
+    end
+  endtask
+
+  // Enable set again near the stop check, offset from the next frame's expected start: either the engine runs on,
+  // or it stops and starts again with FRAME cleared. Returns whether it stopped.
+  task automatic restart_probe(int offset, output bit stopped);
+    logic [31:0] frame_before;
+    logic [31:0] frame_after;
+    longint expected;
+    host.wait_frame();
+    host.wait_safe(1200);
+    expected = frame_start_time[$] + longint'(host.bench_fl) * host.bench_lc;
+    host.reg_read(REG_FRAME, frame_before);
+    host.reg_write(REG_CTRL, 32'h2);
+    while (cycle < expected + offset) @(negedge clk);
+    host.reg_write(REG_CTRL, 32'h3);
+    while (cycle < expected + 40) @(negedge clk);
+    stopped = frame_start_time[$] < expected - 8;
+    if (stopped) begin
+      mon_epoch++;
+      host.wait_frame();
+    end
+    host.wait_safe(300);
+    host.reg_read(REG_FRAME, frame_after);
+    if (frame_after != (stopped ? 32'd1 : frame_before + 32'd1)) begin
+      fail($sformatf("enable set %0d cycles from the expected frame start: FRAME %0d, expected %0d since the engine %s",
+                     offset, frame_after, stopped ? 1 : frame_before + 1, stopped ? string'("stopped and started again") : string'("ran on")));
+    end
+  endtask
+
+  // The stop check between the last offset that runs on and the first that stops, found by halving in the span
+  // where it must lie
+  task automatic restart_sweep();
+    int early = -STOP_CHECK_SPAN;
+    int late = 0;
+    bit stopped;
+    restart_probe(-300, stopped);
+    if (stopped) fail("enable set 300 cycles before the expected frame start, and the engine stopped");
+    restart_probe(64, stopped);
+    if (!stopped) fail("enable set 64 cycles after the expected frame start, and the engine ran on");
+    restart_probe(early, stopped);
+    if (stopped) fail($sformatf("enable set %0d cycles before the expected frame start, and the engine stopped", -early));
+    restart_probe(late, stopped);
+    if (!stopped) fail("enable set at the expected frame start, and the engine ran on");
+    while (late - early > 1) begin
+      int middle = (early + late) / 2;
+      restart_probe(middle, stopped);
+      if (stopped) late = middle;
+      else early = middle;
+    end
+    restart_probe(early - 1, stopped);
+    if (stopped) fail($sformatf("enable set at offset %0d: engine stopped, before the boundary between %0d and %0d", early - 1, early, late));
+    restart_probe(late + 1, stopped);
+    if (!stopped) fail($sformatf("enable set at offset %0d: engine ran on, after the boundary between %0d and %0d", late + 1, early, late));
+    $display("enable set up to %0d cycles before the expected frame start runs on, from %0d cycles before it stops and starts again with FRAME cleared",
+             -early, -late);
+  endtask
+
+  typedef struct {
+    longint t_req;
+    longint t_done;
+    bit     running;
+  } status_read_t;
+
+  // A stop while the sink holds the last frame's writeback: STATUS.running stays high until the last word is taken,
+  // also while that word alone waits in the port, and with a start while the words wait it never falls
+  task automatic stop_with_writeback_held(int hold, bit start_while_held, string what);
+    longint start;
+    longint next_start;
+    longint release_at;
+    longint taken_at_stop;
+    longint reads_low_early = 0;
+    longint reads_high_late = 0;
+    longint reads_low = 0;
+    longint first_low = -1;
+    longint words_before;
+    longint last_held_from = -1;
+    bit started = 0;
+    int start_delay = 600;
+    int last_hold = 500;
+    logic [31:0] data;
+    status_read_t reads [$];
+    host.wait_frame();
+    start = frame_start_time[$];
+    next_start = start + longint'(host.bench_fl) * host.bench_lc;
+    host.reg_write(REG_CTRL, 32'h2);
+    while (cycle < start + longint'(host.bench_al - 1) * host.bench_lc) @(negedge clk);
+    sink_hold = 1;
+    release_at = cycle + hold;
+    words_before = wb_taken;
+    taken_at_stop = -1;
+    data = '1;
+    if (!start_while_held) sink_hold_last = host.bench_aw * host.bench_al;
+    while (cycle < release_at + 400 || (!start_while_held && cycle < release_at + 4000 && (data[0] || sink_hold_last > 0))) begin
+      longint t0 = cycle;
+      if (cycle >= release_at) sink_hold = 0;
+      if (sink_hold_last > 0 && last_held_from < 0 && wb_index == sink_hold_last - 1 && fb_wb_valid) last_held_from = cycle;
+      if (last_held_from >= 0 && cycle >= last_held_from + last_hold) sink_hold_last = 0;
+      if (taken_at_stop < 0 && cycle >= next_start) taken_at_stop = rd_taken;
+      if (start_while_held && cycle >= next_start + start_delay && !started) begin
+        logic [31:0] frames;
+        enable_engine(1);
+        started = 1;
+        host.reg_read(REG_FRAME, frames);
+        if (frames != 32'd1) fail($sformatf("%s: FRAME %0d after the start, expected 1", what, frames));
+      end
+      host.reg_read(REG_STATUS, data);
+      reads.push_back('{t_req: t0, t_done: cycle, running: data[0]});
+      host.wait_cycles(12);
+    end
+    sink_hold = 0;
+    sink_hold_last = 0;
+    for (int quiet = 0; quiet < 20 && cycle < release_at + 4000; quiet = fb_wb_valid ? 0 : quiet + 1) @(negedge clk);
+    if (wb_taken == words_before) fail($sformatf("%s: no writeback word taken after the sink was released", what));
+    if (!start_while_held && last_held_from < 0) fail($sformatf("bench: %s, the frame's last writeback word was never held alone", what));
+
+    // Every read answered before the last word was taken shows running, and every one begun well after shows it low
+    foreach (reads[i]) begin
+      if (!reads[i].running) begin
+        reads_low++;
+        if (first_low < 0) first_low = reads[i].t_req;
+        if (reads[i].t_done <= wb_last_cycle || start_while_held) reads_low_early++;
+      end else if (!start_while_held && reads[i].t_req > wb_last_cycle + 24) begin
+        reads_high_late++;
+      end
+    end
+    if (reads_low_early > 0) begin
+      fail($sformatf("%s: STATUS.running read 0 %0d times, from cycle %0d, while the last writeback word was taken at cycle %0d",
+                     what, reads_low_early, first_low, wb_last_cycle));
+    end
+    if (reads_high_late > 0) fail($sformatf("%s: STATUS.running still 1 in %0d reads after the last writeback word", what, reads_high_late));
+    if (!start_while_held && reads_low == 0) fail($sformatf("%s: STATUS.running never fell", what));
+    if (!start_while_held && rd_taken != taken_at_stop) fail($sformatf("%s: %0d stream words taken after the stop", what, rd_taken - taken_at_stop));
+    if (start_while_held) begin
+      $display("%s: sink held for %0d cycles from the last active line, engine started %0d cycles after the expected frame start, STATUS.running read low %0d times",
+               what, hold, start_delay, reads_low);
+    end else begin
+      $display("%s: sink held for %0d cycles from the last active line and %0d more with the last word alone, last writeback word taken %0d cycles after the expected frame start, STATUS.running read low from %0d cycles after it",
+               what, hold, last_hold, wb_last_cycle - next_start, first_low - next_start);
+    end
+    if (!start_while_held) enable_engine(1);
+  endtask
+
   task automatic run_config();
     int lengths [8] = '{1, 2, 3, 2, 4, 3, 2, 5};
     int vblank;
@@ -2093,7 +2532,7 @@ module wfe_tb;
     logic [1:0] resp;
     int slot_number;
     int outside;
-    watchdog_cycles = 80000 + 46 * 5400 + 160000;
+    watchdog_cycles = 80000 + 46 * 5400 + 160000 + 50 * 4160;
     start_run(0, 5);
     vblank = model.min_vblank;
     aw_min = (vblank - 16 < 800) ? vblank - 16 : 800;
@@ -2194,6 +2633,23 @@ module wfe_tb;
       host.read_all_slots();
       host.wait_frame();
     end
+
+    // Enable toggles after a start, within an active line and across the blanking
+    stop_engine("stop before the enable toggles");
+    enable_engine(1);
+    host.reg_read(REG_FRAME, data);
+    if (data != 32'd1) fail($sformatf("FRAME %0d after the start, expected 1", data));
+    enable_toggle(500, 800, "enable cleared and set again in the first active line");
+    enable_toggle(2 * host.bench_lc + 100, host.bench_fl * host.bench_lc - 300, "enable cleared in the last active line and set again in the blanking");
+    restart_sweep();
+
+    // Stops with the writeback held
+    stop_with_writeback_held(4000, 0, "stop with the writeback held");
+    host.wait_frame();
+    stop_with_writeback_held(4000, 1, "start again with the writeback held");
+    host.wait_frame();
+    host.traffic_frame(1, 1);
+    host.wait_frame();
     host.wait_safe(200);
     host.expect_status(32'h0000_0F01, 32'h1, "end of config");
     finish_run();
@@ -2222,6 +2678,7 @@ module wfe_tb;
     logic [1:0] resp;
     logic [31:0] data;
     int void_before;
+    longint held_from;
     watchdog_cycles = 60000 + 34 * 4160;
     start_run(0, 5);
     host.program_modes(lengths);
@@ -2265,6 +2722,7 @@ module wfe_tb;
     overflow_epoch = mon_epoch;
     overflow_frame = mon_frame;
     sink_hold = 1;
+    held_from = wb_taken;
     host.wait_cycles(1350);
     sink_hold = 0;
     host.wait_frame();
@@ -2272,8 +2730,11 @@ module wfe_tb;
     host.read_all_slots();
     host.wait_frame();
     settle();
-    if (overflow_words < 1024 || overflow_words > 1032) begin
-      fail($sformatf("overflow frame wrote back %0d words before going void, expected 1,024 to 1,032", overflow_words));
+    // From an empty buffer: 1,024 places, with the frame-start mark's place freed once the mark is read out, and
+    // seven words after the macros
+    if (!(held_from inside {wb_sof_index})) fail("bench: overflow frame's first word taken before the sink was held");
+    if (overflow_words != 1031) begin
+      fail($sformatf("overflow frame wrote back %0d words before going void, expected 1,031", overflow_words));
     end else begin
       $display("overflow frame wrote back %0d words before going void", overflow_words);
     end
@@ -2912,6 +3373,209 @@ module wfe_tb;
     require_cases('{2, 3, 4, 11, 14, 16, 17, 19});
   endtask
 
+  // Writeback frame lengths from a given fb_wb_sof on, one for each frame that has ended
+  function automatic bit wb_lengths(int first, int expect_lengths [$], output string seen);
+    bit good = 1;
+    int lengths [$];
+    foreach (expect_lengths[i]) begin
+      longint length = (first + i + 1 < wb_sof_index.size()) ? wb_sof_index[first + i + 1] - wb_sof_index[first + i] : -1;
+      lengths.push_back(int'(length));
+      if (length != longint'(expect_lengths[i])) good = 0;
+    end
+    seen = list_text(lengths);
+    return good;
+  endfunction
+
+  function automatic string list_text(int values [$]);
+    string text = "";
+    foreach (values[i]) begin
+      if (i > 0) text = {text, ", "};
+      text = {text, $sformatf("%0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  // First active line of a frame, with the stream in the same frame and at least at the given word
+  task automatic wait_stream_ahead(int low);
+    while (!(host.current && host.current_windows == 1 && !dma_stalled && dma_index >= low && dma_index <= 1400)) @(negedge clk);
+  endtask
+
+  task automatic expect_stream_frame(int low, int high, string what);
+    if (dma_stalled || dma_index < low || dma_index > high) begin
+      fail($sformatf("bench: stream at word %0d%s when %s was planned", dma_index, dma_stalled ? string'(" and stalled") : string'(""), what));
+    end
+  endtask
+
+  // Stream frame with fb_rd_sof also on the given words. Every marked word starts a frame, so the engine runs a
+  // frame up to each mark, and the frame from the last mark goes void at the next stream frame's word 0. While two
+  // marked words wait in the input buffer, at most three more words are taken.
+  task automatic extra_marks(int marks [$]);
+    int words = host.bench_aw * host.bench_al;
+    int first_mark;
+    int first_frame;
+    int first_wb;
+    int pairs = 0;
+    int expect_lengths [$];
+    string seen;
+    wait_stream_ahead(400);
+    dma_mark_frame = dma_frames + 1;
+    dma_marks = marks;
+    first_mark = rd_sof_index.size();
+    first_frame = frame_start_time.size();
+    first_wb = wb_sof_index.size();
+    expect_lengths.push_back(marks[0]);
+    for (int i = 1; i < marks.size(); i++) expect_lengths.push_back(marks[i] - marks[i - 1]);
+    expect_lengths.push_back(words - marks[marks.size() - 1]);
+    expect_lengths.push_back(words);
+    host.wait_frames(marks.size() + 3);
+    host.wait_cycles(100);
+    dma_mark_frame = -1;
+
+    if (!wb_lengths(first_wb, expect_lengths, seen)) begin
+      fail($sformatf("stream frame marked also on words %s: writeback frames of %s words, expected %s", list_text(marks), seen,
+                     list_text(expect_lengths)));
+    end
+
+    // Two marked words held: mark j is word 0 of the j-th frame, so it stays in the buffer until that frame begins
+    for (int j = 0; j < marks.size() + 1; j++) begin
+      if (first_mark + j + 1 < rd_sof_index.size() && first_frame + j < frame_start_time.size() &&
+          rd_sof_time[first_mark + j + 1] < frame_start_time[first_frame + j] - TAKE_LEAD) begin
+        longint more = frame_start_taken[first_frame + j] - rd_sof_index[first_mark + j + 1] - 1;
+        pairs++;
+        if (more > 3) fail($sformatf("stream frame marked also on words %s: %0d words taken while marks %0d and %0d waited in the input buffer, expected at most 3",
+                                     list_text(marks), more, j, j + 1));
+      end
+    end
+    if (debug) begin
+      for (int j = 0; j < marks.size() + 2 && first_mark + j < rd_sof_index.size() && first_frame + j < frame_start_time.size(); j++) begin
+        $display("debug: mark %0d taken at cycle %0d as stream word %0d, its frame begins at cycle %0d, %0d words taken by %0d cycles before",
+                 j, rd_sof_time[first_mark + j], rd_sof_index[first_mark + j], frame_start_time[first_frame + j],
+                 frame_start_taken[first_frame + j], TAKE_LEAD);
+      end
+    end
+    if (pairs == 0) fail($sformatf("bench: marks on words %s never waited two at a time", list_text(marks)));
+    expect_error_bit(10, $sformatf("marks on words %s", list_text(marks)));
+    $display("stream frame marked also on words %s: writeback frames of %s words, %0d times two marks waited", list_text(marks),
+             seen, pairs);
+  endtask
+
+  // Stream frames in a row whose word n is held back past the frame start, with the sink held from the blanking
+  // before the first of them into the normal frame after them. Each leaves n writeback words and its own frame
+  // start in the buffer, and no number of frame starts fills it.
+  task automatic short_frames(int sizes [$]);
+    int words = host.bench_aw * host.bench_al;
+    int first_wb;
+    int expect_lengths [$];
+    longint last_start;
+    string seen;
+    wait_stream_ahead(400);
+    dma_release_in_frame = 1;
+    dma_stall_at = sizes[0];
+    host.wait_last_line(last_start);
+    while (cycle < last_start + host.bench_lc + 200) @(negedge clk);
+    sink_hold = 1;
+    first_wb = wb_sof_index.size();
+    foreach (sizes[i]) begin
+      host.wait_frame();
+      while (cycle < frame_start_time[$] + 150) @(negedge clk);
+      if (!dma_stalled || dma_index != sizes[i]) fail($sformatf("bench: stream at word %0d%s, expected held at word %0d", dma_index, dma_stalled ? string'("") : string'(" and running"), sizes[i]));
+      dma_release = 1;
+      expect_lengths.push_back(sizes[i]);
+      if (i + 1 < sizes.size()) begin
+        while (dma_index <= 40) @(negedge clk);
+        dma_stall_at = sizes[i + 1];
+      end
+    end
+    host.wait_frame();
+    while (cycle < frame_start_time[$] + 300) @(negedge clk);
+    sink_hold = 0;
+    dma_release_in_frame = 0;
+    expect_lengths.push_back(words);
+    host.wait_frame();
+    host.wait_cycles(100);
+    if (!wb_lengths(first_wb, expect_lengths, seen)) begin
+      fail($sformatf("short stream frames of %s words held in the writeback buffer: writeback frames of %s words, expected %s",
+                     list_text(sizes), seen, list_text(expect_lengths)));
+    end
+    expect_error_bit(8, $sformatf("short frames of %s words", list_text(sizes)));
+    $display("short stream frames of %s words held in the writeback buffer: writeback frames of %s words", list_text(sizes), seen);
+  endtask
+
+  // Sink held from an empty buffer over a frame void at word n and the frame after it. The buffer takes 1,031 words
+  // from empty, and a frame's first result needs two places, so after 1,030 results of the short frame the next
+  // frame overflows at its first result, and after 1,029 at its second.
+  task automatic first_result_places(int n);
+    int words = host.bench_aw * host.bench_al;
+    int first_wb;
+    int expect_lengths [$];
+    longint last_start;
+    string seen;
+    wait_stream_ahead(n + 9);
+    dma_stall_at = n;
+    host.wait_last_line(last_start);
+    while (cycle < last_start + host.bench_lc + 200) @(negedge clk);
+    sink_hold = 1;
+    first_wb = wb_sof_index.size();
+    host.wait_frame();
+    overflow_epoch = mon_epoch;
+    overflow_frame = mon_frame + 1;
+    while (rec_ended[mon_ring] < host.bench_al) @(negedge clk);
+    host.wait_cycles(100);
+    dma_release = 1;
+    host.wait_frame();
+    while (cycle < frame_start_time[$] + 300) @(negedge clk);
+    sink_hold = 0;
+    host.wait_frames(2);
+    host.wait_cycles(100);
+    expect_lengths.push_back(n);
+    if (n < 1030) expect_lengths.push_back(1030 - n);
+    expect_lengths.push_back(words);
+    if (!wb_lengths(first_wb, expect_lengths, seen)) begin
+      fail($sformatf("sink held over a frame void at word %0d and the next: writeback frames of %s words, expected %s", n, seen,
+                     list_text(expect_lengths)));
+    end
+    host.wait_safe(400);
+    host.expect_status(32'h0000_0F02, 32'h0000_0300, $sformatf("frame void at word %0d with the sink held, then an overflow", n));
+    host.reg_write(REG_STATUS, 32'h0000_0300);
+    $display("sink held over a frame void at word %0d and the next: writeback frames of %s words", n, seen);
+  endtask
+
+  task automatic run_framing();
+    int lengths [8] = '{2, 3, 2, 1, 2, 4, 2, 2};
+    watchdog_cycles = 60000 + 90 * 4160;
+    start_run(0, 5);
+    host.program_modes(lengths);
+    host.reg_write(REG_DONE_EN, 32'hFFFF_FFFF);
+    enable_engine(1);
+    host.wait_frame();
+    host.traffic_frame(2, 1);
+
+    // Marks inside the buffer's span, next to each other and apart
+    extra_marks('{100, 300});
+    host.traffic_frame(1, 1);
+    extra_marks('{1, 2});
+    extra_marks('{1, 2, 3, 4});
+    extra_marks('{622, 625});
+    host.traffic_frame(1, 1);
+    extra_marks('{50, 1000});
+    extra_marks('{1500, 1600});
+
+    // Frame starts in the writeback buffer
+    host.traffic_frame(1, 1);
+    short_frames('{8, 8, 8});
+    host.traffic_frame(1, 1);
+    short_frames('{7, 1, 30, 2, 9});
+    first_result_places(1030);
+    first_result_places(1029);
+    host.wait_frame();
+    host.traffic_frame(1, 1);
+    host.wait_frame();
+    host.wait_safe(200);
+    host.expect_status(32'h0000_0F01, 32'h1, "end of framing");
+    finish_run();
+    require_cases('{0, 5, 16});
+  endtask
+
   // One process per run keeps each run's code apart
   bit test_ready = 0;
 
@@ -2932,7 +3596,7 @@ module wfe_tb;
     void'($urandom(seed));
     $display("run %s, seed %0d, clock %0.2f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "requests", "policies", "cutoff", "slots", "config", "errors", "axi",
-                            "reset_mid", "reset_min", "collided"})) begin
+                            "reset_mid", "reset_min", "collided", "framing"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end
@@ -3023,6 +3687,14 @@ module wfe_tb;
     wait (test_ready);
     if (test_name == "collided") begin
       run_collided();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "framing") begin
+      run_framing();
       end_run();
     end
   end
