@@ -142,4 +142,4 @@ $(WFE_STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(WFE_FLOW_DIR)/clock_
   $(WFE_FLOW_DIR)/join_regions.tcl
 $(WFE_STAGES)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(WFE_FLOW_DIR)/partition_antennas.tcl $(WFE_FLOW_DIR)/clock_balance.tcl
 $(WFE_STAGES)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
-$(WFE_STAGES)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(WFE_FLOW_DIR)/tree_layers.tcl
+$(WFE_STAGES)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(WFE_FLOW_DIR)/tree_layers.tcl $(WFE_FLOW_DIR)/timing_eco.tcl

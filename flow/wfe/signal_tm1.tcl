@@ -157,6 +157,9 @@ proc ::wfe_tm1_close {} {
   return $obstructions
 }
 
+# Timing on the extracted routes first, so that its reroutes get the TopMetal1 check below
+source [file join [file dirname [info script]] timing_eco.tcl]
+
 utl::info FLW 950 "signal TopMetal1: start"
 # H-tree nets below Metal5 get their new guides first, so that their TopMetal1 trunks stay open below
 source [file join [file dirname [info script]] tree_layers.tcl]
