@@ -477,8 +477,8 @@ Revision 2
 ----------
 
 Revision 2 adds the COLLIDED register at 0x074 and reads 0x57464502 at ID
-(Cerredo-WFE interface, section Collision status). It is an ECO on the
-released top; ``signoff run signoff/wfe_eco.toml`` and its ``--release``
+(Cerredo-WFE interface, section Collision status). Release 1.2 is an ECO on
+the released top, and the commands named here run at commit 8d67ecd; ``signoff run signoff/wfe_eco.toml`` and its ``--release``
 form pass on the ECO's routed database (runs/top_eco.rst, section Sign-off
 of the run of record). What changes for integration:
 
@@ -511,3 +511,26 @@ of the run of record). What changes for integration:
   read of 0x074 answers SLVERR and a write to it SLVERR; in revision 2 the
   read returns the sticky bits with OKAY and a write is accepted and
   ignored.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 2 built from the RTL with five faults at the ports
+mended, and it keeps ID 0x57464502, so software cannot tell it from
+release 1.2 by ID. It is not signed off yet (runs/release13.rst), and its
+hand-off views have not been made. What changes at the ports:
+
+- The DMA takes the target from the request plane also where the state
+  plane's owned pixel has its target equal to its current level (Frame
+  buffer and DMA, above).
+- ``fb_wb_data`` holds ``16'h0010`` where the strobe is clear (was
+  ``16'h2000``), and a strobe is also set on every pixel that an active
+  slot drives.
+- ``fb_rd_ready`` falls while two words with ``fb_rd_sof`` are in the input
+  buffer, which only a misframed stream causes.
+- STATUS.running stays 1 after a stop until the writeback buffer has sent
+  its last word, and FRAME is cleared when the sequencer starts.
+- Both levels' netlists and layouts change. The ports and outlines do not,
+  and the pin positions were not compared with release 1.2's. The scan
+  chains are 4,656, 4,656, 4,656 and 4,655 flops
+  long.

@@ -759,7 +759,7 @@ are in the RTL (``scan_lockup_01``, ``scan_lockup_13``,
 the equivalence checks. The flow adds the others with the chains. Scan hops between partitions are hold-checked with
 the same budget as the functional hops.
 
-As built, the top's 6,389 scan flops are split into four segments of
+In release 1.1 as built, the top's 6,389 scan flops are split into four segments of
 1,597 or 1,598 flops, grouped by clock net (clk and the nets behind the 41
 clock gates), with each gated group kept whole on one chain and ordered by
 position. A lockup latch sits at each of the three hops between partitions,

@@ -270,3 +270,23 @@ overflow and DRC are not reached before routing, so those columns say so.
      - not run
      - 0 markers
      - not run
+   * - `release13 <release13.rst>`_
+     - wfe_lane
+     - 0d1844b (sign-off at 3d670df)
+     - GDS, full sign-off run with the record: SIGNOFF PASS wfe_lane (29 checks)
+     - +0.0748 (sign-off)
+     - 0 (sign-off)
+     - +0.0454
+     - not reported
+     - 0 router markers; DRC main decks 0; LVS clean; 0 antenna nets
+     - 344,335 (sign-off cell area)
+   * - `release13 <release13.rst>`_
+     - wfe
+     - 0d1844b, pulled to 3d670df during global routing
+     - GDS, full sign-off run: SIGNOFF FAIL wfe (27 passed; antenna, slack, electrical, record failed)
+     - -0.0183 (sign-off)
+     - -0.027 (sign-off, 2 endpoints)
+     - -0.0334 at fast
+     - 0
+     - 0 router markers; DRC main decks 0; LVS clean; 1 antenna net
+     - 857,640 (sign-off cell area)

@@ -28,15 +28,15 @@ wfe_eco,synth_cells,28856
 wfe_eco,timed_endpoints,27443
 wfe_eco,wire_length_um,5.26042e+06
 wfe_lane,bench_pixels_per_cycle,4
-wfe_lane,cell_area_um2,343270
+wfe_lane,cell_area_um2,344335
 wfe_lane,core_area_um2,704089
 wfe_lane,die_area_um2,740493
 wfe_lane,excepted_endpoints,0
 wfe_lane,exceptions,3
-wfe_lane,hold_slack_ns,0.051751
+wfe_lane,hold_slack_ns,0.045439
 wfe_lane,period_ns,8.31
-wfe_lane,power_mw,14.9282
-wfe_lane,setup_slack_ns,0.047994
-wfe_lane,synth_cells,14107
+wfe_lane,power_mw,15.1843
+wfe_lane,setup_slack_ns,0.074797
+wfe_lane,synth_cells,14143
 wfe_lane,timed_endpoints,21466
-wfe_lane,wire_length_um,780397
+wfe_lane,wire_length_um,784534

@@ -15,8 +15,42 @@ Runs are recorded in [runs/](runs/).
 
 ## Status
 
+The tree builds release 1.3, which is not signed off yet. Release 1.3 is revision 2 built from the RTL (the
+collision status register, applied to rtl/ in 882bbf8) with five faults at the ports mended (cf22735, 0d1844b):
+FRAME is cleared by the sequencer's start, the input buffer keeps every frame-start mark, a restart region drives
+the pixels it takes from an active slot to the newer request, STATUS.running stays up until the writeback is sent,
+and the writeback buffer holds any number of frame starts. The interface, the pixel rules and the DMA's frame-buffer
+rule changed with them (doc/interface.rst; review rows F1 to F5 and V1 to V5). ID still reads 0x57464502.
+
+`make signoff` from an empty build in a fresh clone of 0d1844b, pulled to 3d670df (testbench and documents) during
+the top's global routing (runs/release13.rst):
+
+| Level or step | Result |
+| --- | --- |
+| `wfe_lane` | SIGNOFF PASS, 29 checks, with `--record` on the same build at 3d670df: setup +0.0748 ns, hold +0.0454 ns, 14,143 cells. The run inside `make signoff` failed its bench, because the clone still held release 1.2's testbench |
+| `wfe` | SIGNOFF FAIL, 27 passed: setup -0.0183 ns at slow (2 endpoints, the writeback queue), hold -0.0334 ns at fast (3 endpoints, u_wave5 A_BM), 2 pins over 600 fF (641.7 and 609.7 fF), 1 antenna net (ratio 328.84 against 200), record (29,280 cells against 28,618). Bench, coverage, mutants, gatesim, equiv, DRC, LVS and IR drop pass |
+| reset-sim, scan-sim, tm2-spacing | pass (chains of 4,656, 4,656, 4,656 and 4,655 flops) |
+| flat-timing | FAIL on the same setup and hold paths; insertion 4.802 ns, skew 0.645 ns, tap spread 31.9 ps at slow, within their limits |
+| layout-figures | FAIL: 3 of 45 H-tree nets over their allowance below Metal5, by 0.4 to 3.6 um |
+
+Each miss stands in signoff/pending. The route stage's electrical rounds were not timed again, which is where setup
+and hold went below zero. The timing ECO stage before fill (a2a3344) gave +0.027 ns setup and +0.041 ns hold in the
+flow's extraction on a copy of the routed database, but leaves the two capacitance pins and the antenna net, and it
+has not run inside `make signoff`. The hand-off views and the H-tree target of release 1.3 were not made.
+
+The bench of release 1.3 passes 12 runs at both levels, with coverage of 99.86% of lines and 99.45% of branches at
+the top (100% in the partition) and mutants caught 26 of 30 at the top (18 of 20 in control) and 27 of 30 in the
+partition (20 of 20). Each new check was seen to fail on the RTL before the mends. Not tested: a CTRL write in the
+stop check's own cycle (AXI writes land on aclk edges), the 15-cycle underrun figure and the status latencies of
+doc/interface.rst, section Registers, which were read from the RTL.
+
+Release 1.2 stays the signed-off release (below). Its ECO's patches and scripts (eco/, flow/wfe_eco/,
+scripts/eco_checks.mk, signoff/wfe_eco.toml) are outside the build and CI, and they run at commit 8d67ecd.
+
+## Sign-off of releases 1.1 and 1.2
+
 Release 1.2 (revision 2, the collision status ECO: COLLIDED at 0x074, ID 0x57464502; doc/plan.rst, section
-Revision 2) is signed off (Release 1.2 below). `make signoff` from an empty build in a fresh clone beside the project's folder (lock
+Collision status) is signed off (Release 1.2 below). `make signoff` from an empty build in a fresh clone beside the project's folder (lock
 compared; 4 h 24 min, started at c862d66 and brought to 96d3198 during the run, records and the hand-off script
 only) built the partition, the release 1.1 top and the ECO on it, gave SIGNOFF PASS for `wfe_lane` (30 checks),
 `wfe` (31) and `wfe_eco` (32, with its record row), and passed every own step on both revisions (runs/top_eco.rst,
@@ -62,7 +96,7 @@ GDS: extra1, extra2, extra3 and extra5 in the sign-off run's time limit, and ext
 extra4 (LU.c and LU.c1, 2 h 11 min) run to the end on the GDS that the sign-off of release 1.1 checked
 (runs/extra_decks.rst).
 
-## Targets and results
+## Targets and results of release 1.1
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -95,7 +129,7 @@ runs/runs.rst.
 
 ## Release 1.2 (revision 2)
 
-Revision 2 is made as an ECO on the released top, so that rtl/, tb/ and the flow scripts of release 1.1 build the
+The commands of this section run at commit 8d67ecd. Revision 2 is made as an ECO on the released top, so that rtl/, tb/ and the flow scripts of release 1.1 build the
 released database unchanged. eco/rtl.patch and eco/tb.patch are applied to a copy in build/eco (`make
 eco-sources`), the copy is synthesized with the release's settings as the reference for equivalence (`make
 eco-synth`), and flow/wfe_eco/ patches the released final database: the netlist at the D pins of the changed
@@ -186,13 +220,13 @@ link to a roomy folder first if you like; every result is rebuilt from the commi
 
 | command | what it does |
 | --- | --- |
-| `make -j4 test` | the CI checks, about 9 to 13 minutes: `signoff run --only lock,design,bench,mutants,coverage` at both levels, `--only lock,design,bench` on revision 2's patched copy, `wfe_lane` through global placement with its placement, constraint and floorplan checks, `signoff run --early` on both levels, and the four-state reset simulation |
-| `make signoff` | rebuilds the partition to GDS and its views, then the release 1.1 top to GDS while the partition's `signoff run` goes on beside it, then revision 2 (`make eco`) while `signoff run` goes on for the top, then `signoff run` on revision 2, the own scripts below on both revisions, the H-tree target and the hand-off views; `build/signoff/summary.txt` lists each step, and the target fails if any step did. On 15 cores the partition took 22 minutes to GDS and views, and the top 2 hours 36 minutes from synthesis through the own steps (runs/top_floorplan2_route6.rst). |
+| `make -j4 test` | the CI checks, about 10 to 20 minutes: `signoff run --only lock,design,bench,mutants,coverage` at both levels, `wfe_lane` through global placement with its placement, constraint and floorplan checks, `signoff run --early` on both levels, and the four-state reset simulation |
+| `make signoff` | rebuilds the partition to GDS and its views, then the top to GDS while the partition's `signoff run` goes on beside it, then `signoff run` on the top, the own scripts below, the H-tree target and the hand-off views; `build/signoff/summary.txt` lists each step, and the target fails if any step did. On 15 cores the partition took 26 minutes to GDS and views, and the top 2 hours 20 minutes from synthesis to GDS (runs/release13.rst). |
 | `make lane-place`, `make lane-final`, `make lane-views` | the partition through global placement (CI), to GDS (variant `route`), and its LEF, per-corner Liberty views, latency and GDS for the top |
 | `make top-detail-place`, `make top-cts`, `make top-final` | the top through detailed placement, the clock tree, and GDS |
 | `make top-htree` | the H-tree script alone on the placed top: the tree's database and the clock arrivals per corner in `build/wfe/htree/` |
-| `make handoff-views` | GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins and the SDC of each mode at the slow and fast corners, for both levels, in `build/handoff/` with a manifest; the top's are revision 2's, from the ECO's database, and its LEF must equal release 1.1's |
-| `make eco` (`eco-sources`, `eco-synth`, `eco-patch`, `eco-final`), `make signoff-eco` and the `-eco` forms of the own checks | revision 2, above |
+| `make handoff-views` | GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins and the SDC of each mode at the slow and fast corners, for both levels, in `build/handoff/` with a manifest |
+| `make eco` (`eco-sources`, `eco-synth`, `eco-patch`, `eco-final`), `make signoff-eco` and the `-eco` forms of the own checks | revision 2 as an ECO on release 1.1, at commit 8d67ecd only |
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus (RTL and the kit's models) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists (Icarus, kit models) |
 | `make flat-timing` | flat timing of both levels in OpenSTA with each level's extracted parasitics: per mode and corner the tap arrivals, insertion, skew, the worst paths of each group, every port group's margin in the four placements, the clock arrival at the top's port registers, and each partition's registers at its hop pins against its mean arrival (at most 0.10 ns off) |
@@ -215,7 +249,7 @@ compared the partitions' scan inputs and found the flow's latches in front of th
 since, in commit a1f3109: the lane feed registers in `rtl/wfe_seq.sv` are kept per partition (`(* keep *)` on a
 generate branch per lane). Synthesis had merged the lanes' equal `lane_in_op` and `lane_in_valid` bits into one
 flop that drove all four partitions round the quad, which flat timing reported as the worst top-to-partition path
-(-0.43 ns at slow, runs/top_route2.rst). Bench, equiv and rtl pass with it (runs/release.rst). The outlines are fixed with the freeze. The top's changed once since, with its second floorplan, which is 187.20 um narrower and stays within the die-area goal of the first outline (runs/top_floorplan2.rst):
+(-0.43 ns at slow, runs/top_route2.rst). Bench, equiv and rtl pass with it (runs/release.rst). Release 1.3 changes the RTL again, with revision 2's register (882bbf8) and the five port mends (cf22735, 0d1844b), within the same outlines. The outlines are fixed with the freeze. The top's changed once since, with its second floorplan, which is 187.20 um narrower and stays within the die-area goal of the first outline (runs/top_floorplan2.rst):
 
 | Level | Die (um) | Core (um) | Utilization that sets it |
 | --- | --- | --- | --- |
