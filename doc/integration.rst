@@ -517,8 +517,8 @@ Release 1.3
 
 Release 1.3 is revision 2 built from the RTL with five faults at the ports
 mended, and it keeps ID 0x57464502, so software cannot tell it from
-release 1.2 by ID. It is not signed off yet (runs/release13.rst), and its
-hand-off views have not been made. What changes at the ports:
+release 1.2 by ID. It is not signed off yet (runs/release13.rst), so its
+hand-off views are not for hand-off. What changes at the ports:
 
 - The DMA takes the target from the request plane also where the state
   plane's owned pixel has its target equal to its current level (Frame

@@ -107,6 +107,15 @@ Own steps
        utilization 56.3% of the partition's free rows
    * - tm2-spacing
      - TM2 SPACING PASS
+   * - top-htree
+     - pass: partition pin spread (late) 0.019 ns at slow, 0.021 ns
+       typical, 0.025 ns at fast
+   * - handoff-views
+     - pass, every view of both levels written with its manifest; the top's
+       come from a database that is not signed off
+
+``make signoff`` ended with exit status 2 at 20:58, 4 hours 1 minute
+after its start.
 
 Timing ECO stage
 ----------------

@@ -29,14 +29,15 @@ the top's global routing (runs/release13.rst):
 | --- | --- |
 | `wfe_lane` | SIGNOFF PASS, 29 checks, with `--record` on the same build at 3d670df: setup +0.0748 ns, hold +0.0454 ns, 14,143 cells. The run inside `make signoff` failed its bench, because the clone still held release 1.2's testbench |
 | `wfe` | SIGNOFF FAIL, 27 passed: setup -0.0183 ns at slow (2 endpoints, the writeback queue), hold -0.0334 ns at fast (3 endpoints, u_wave5 A_BM), 2 pins over 600 fF (641.7 and 609.7 fF), 1 antenna net (ratio 328.84 against 200), record (29,280 cells against 28,618). Bench, coverage, mutants, gatesim, equiv, DRC, LVS and IR drop pass |
-| reset-sim, scan-sim, tm2-spacing | pass (chains of 4,656, 4,656, 4,656 and 4,655 flops) |
+| reset-sim, scan-sim, tm2-spacing, top-htree, handoff-views | pass (chains of 4,656, 4,656, 4,656 and 4,655 flops) |
 | flat-timing | FAIL on the same setup and hold paths; insertion 4.802 ns, skew 0.645 ns, tap spread 31.9 ps at slow, within their limits |
 | layout-figures | FAIL: 3 of 45 H-tree nets over their allowance below Metal5, by 0.4 to 3.6 um |
 
 Each miss stands in signoff/pending. The route stage's electrical rounds were not timed again, which is where setup
 and hold went below zero. The timing ECO stage before fill (a2a3344) gave +0.027 ns setup and +0.041 ns hold in the
 flow's extraction on a copy of the routed database, but leaves the two capacitance pins and the antenna net, and it
-has not run inside `make signoff`. The hand-off views and the H-tree target of release 1.3 were not made.
+has not run inside `make signoff`. The H-tree target passed (partition pin spread 19 to 25 ps) and the hand-off
+views were written, from a top that is not signed off, so they are not for hand-off.
 
 The bench of release 1.3 passes 12 runs at both levels, with coverage of 99.86% of lines and 99.45% of branches at
 the top (100% in the partition) and mutants caught 26 of 30 at the top (18 of 20 in control) and 27 of 30 in the
