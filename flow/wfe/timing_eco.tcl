@@ -270,6 +270,7 @@ proc ::wfe_cap_split {} {
   set near [ord::microns_to_dbu $::wfe_cap_near]
   set boxes [::wfe_blocked_boxes [ord::microns_to_dbu 10.0]]
   set split 0
+  set index 0
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name limit cap slack]} {
       continue
@@ -321,25 +322,30 @@ proc ::wfe_cap_split {} {
       continue
     }
     lassign $best x y
-    while {[$block findInst cap_buffer_$split] ne "NULL" || [$block findNet cap_net_$split] ne "NULL"} {
-      incr split
+    while {[$block findInst cap_buffer_$index] ne "NULL" || [$block findNet cap_net_$index] ne "NULL"} {
+      incr index
     }
-    set buffer [odb::dbInst_create $block $master cap_buffer_$split]
-    set output [odb::dbNet_create $block cap_net_$split]
+    set buffer [odb::dbInst_create $block $master cap_buffer_$index]
+    set output [odb::dbNet_create $block cap_net_$index]
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $output
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
+    # Both nets are routed again after the repair, and with no wire they keep the placement estimate till then
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     utl::info FLW 949 [format "timing eco: %s at %.1f fF of %.1f, cap_buffer_%d for %d loads at (%.1f, %.1f)" $name \
-      [expr {$cap * 1000}] [expr {$limit * 1000}] $split [llength $far] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      [expr {$cap * 1000}] [expr {$limit * 1000}] $index [llength $far] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr split
   }
   global_connect
   utl::info FLW 939 "timing eco: $split drivers split for capacitance"
+  return $split
 }
 
 # The placement estimate stands behind nets that the repair makes, the extraction replaces it on routed nets
@@ -353,7 +359,12 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 global_route -start_incremental
-::wfe_cap_split
+# The timer takes nets made outside the resizer only after a new estimate, and the extraction then stands for
+# every routed net again
+if {[::wfe_cap_split]} {
+  estimate_parasitics -placement
+  ::wfe_timing_extract 5_3_timing_split
+}
 # No pin swap and no buffer removal, since those change routed nets without a new or resized cell to find them by
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 5
