@@ -517,8 +517,10 @@ Release 1.3
 
 Release 1.3 is revision 2 built from the RTL with five faults at the ports
 mended, and it keeps ID 0x57464502, so software cannot tell it from
-release 1.2 by ID. It is not signed off yet (runs/release13.rst), so its
-hand-off views are not for hand-off. What changes at the ports:
+release 1.2 by ID. Both levels are signed off (runs/release13.rst,
+section Fill stage again; the top at setup +0.0495 ns and hold
++0.0117 ns), and ``make handoff-views`` writes its views from that
+database. What changes at the ports:
 
 - The DMA takes the target from the request plane also where the state
   plane's owned pixel has its target equal to its current level (Frame
@@ -532,5 +534,8 @@ hand-off views are not for hand-off. What changes at the ports:
   its last word, and FRAME is cleared when the sequencer starts.
 - Both levels' netlists and layouts change. The ports and outlines do not,
   and the pin positions were not compared with release 1.2's. The scan
-  chains are 4,656, 4,656, 4,656 and 4,655 flops
-  long.
+  chains are 4,656, 4,656, 4,656 and 4,655 flops long.
+- The top's H-tree has three nets that run 0.4 to 3.6 um further below
+  Metal5 than the project's allowance of 10 um a pin (delay buffers in the
+  channel at x = 1,664 um, runs/release13.rst); the partition pin spread is
+  19 to 25 ps.

@@ -150,8 +150,131 @@ the fill stage alone, on a copy of this build's routed database:
    * - antenna
      - 1 net
      - one net over before each of the four antenna rounds, each round
-       adding one diode
+       adding one diode beside the gate
 
-The copy's result was not signed off, and ``make signoff`` has not run
-with the stage. The top of release 1.3 is therefore not signed off: its
-misses stand in signoff/pending.
+After the fourth round ``check_antennas`` found no net over on the copy.
+The copy's result was not signed off; the next section runs the stage
+inside ``make signoff``.
+
+Fill stage again with the timing ECO, the capacitance split and the antenna diodes
+----------------------------------------------------------------------------------
+
+The same build, in the same clone, pulled to ee9fec1, with ``make signoff``
+run again: the partition and the top up to the route stage were up to date
+and kept, and the fill stage and everything after it ran anew. The
+partition's sign-off ran again beside the top's fill stage.
+
+Two changes to flow/wfe/timing_eco.tcl came first, from reading this
+build's misses on its routed database:
+
+- Capacitance. Both pins are outputs of registers at the east edge
+  (x = 2,815 to 2,830 um) whose one far load is a repeater about 1,000 um
+  west, reached along the channel between the east partitions. The route
+  stage buffered against the placement estimate; on the extracted routes,
+  ``repair_design`` counted 10 pins within a 10% margin and added no
+  buffer. The step now finds the drivers over their limit on the extracted
+  routes and puts a buffer for their far loads at the point of the routed
+  wire, off the partitions and SRAMs, that halves the way.
+- Antenna. ``chain_end_data[16]`` runs 750 um on Metal3 along the channel
+  between the west partitions, from the partition's Metal4 pin to a gate at
+  x = 749 um. Its eleven diodes sat beside the gate, and the router had
+  joined them to it over a Metal4 bridge (x = 750.24 um, 4.6 um long), so
+  none was below the gate's Metal3. The antenna rounds now put one diode
+  under the middle of the violating layer's longest wire.
+
+The first start, at e4abc1a, stopped in the fill stage's
+``repair_timing`` with EST-0104 (inconsistent parasitics state), since the
+timer had not seen the nets that the split made. ee9fec1 makes a new
+placement estimate and extraction after the split; on a copy of the routed
+database that gave setup +0.002 ns and hold +0.041 ns before routing
+(placement estimate on the new nets) and no pin over its capacitance
+limit. The build was then started again from that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow extraction)
+     - Result
+   * - Capacitance split
+     - ``u_wave/east_host_data[30]`` Q (641.7 fF) and ``[6]`` Q (609.7 fF):
+       one buf_4 each, at (2,445.6, 1,638.4) and (2,379.5, 1,622.9) um
+   * - Timing repair
+     - before: setup -0.018 ns, hold -0.033 ns; 1 cell resized, 3 hold
+       buffers; 5 cells added in all, 12 nets routed again
+   * - Detailed routing of the changed nets
+     - 120 markers, then 0 in the fourth round
+   * - Antenna rounds
+     - 1 net (``chain_end_data[16]``), one diode under 294.7 um of its
+       Metal3 at (926.4, 1,648.1) um, moved 6 um to a row; then 0 nets
+   * - After the step
+     - setup +0.028 ns, hold +0.041 ns, no pin over its capacitance limit
+   * - Signal nets on TopMetal1 and the H-tree layers
+     - 5 signal nets and 5 H-tree nets routed again, 0 markers; 0 signal
+       nets left on TopMetal1; 3 H-tree nets still over their allowance
+       (20.4, 23.6 and 20.4 um against 20)
+   * - Fill stage in all
+     - 12 minutes 48 seconds
+
+``make signoff`` ended at 00:09 with exit status 2, on the pending rows
+and the layout figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - signoff-lane
+     - SIGNOFF PASS wfe_lane, 30 passed
+   * - signoff-top
+     - SIGNOFF FAIL wfe, 27 passed: antenna, slack and electrical failed
+       only as "nothing fails under the pending row: remove the row";
+       record open. Figures: setup +0.0495 ns at slow
+       (``u_wbbuf/land_first`` to ``u_wbbuf/queue_data[0][8]``), hold
+       +0.0117 ns at fast in shift mode (``s_axi_awaddr[14]`` to
+       ``u_axi/write_address[14]``; +0.0407 ns in func mode), power
+       125.78 mW, wire 5.2101e6 um, cell area 8.5772e5 um2
+   * - reset-sim, scan-sim
+     - pass
+   * - flat-timing
+     - FLAT TIMING PASS
+   * - layout-figures
+     - LAYOUT FIGURES FAIL: the same 3 of 45 H-tree nets, 0.4, 3.6 and
+       0.4 um over; 0 signal nets on TopMetal1; hold-buffer share 1.99%
+   * - tm2-spacing, top-htree, handoff-views
+     - pass; partition pin spread 0.019, 0.021 and 0.025 ns at slow,
+       typical and fast
+
+The three tree nets each join two delay buffers 20 to 23 um apart, one
+above the other, in the channel at x = 1,664 um. The fill stage gave each
+of them guides with a via stack at each pin and a TopMetal1 trunk at
+x = 1,663.2 um, and the router still joined the pins on Metal4 (22.7 um
+for ``clock_late_5_clock_down_middle_net10432``), outside its Metal4
+guides, which cover only the pins' own cells. Why it leaves the trunk is
+not found. The miss stays in signoff/pending.
+
+The slack, electrical, antenna, flat-timing and record rows left
+signoff/pending (870f578), and the top's sign-off ran again with
+``--record``:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixels_per_cycle=4 synth_cells=29280 die_area_um2=8.3908e+06 core_area_um2=8.002e+06 cell_area_um2=8.5772e+05 wire_length_um=5.2101e+06 power_mw=125.78 period_ns=8.31 setup_slack_ns=0.049466 hold_slack_ns=0.011695 timed_endpoints=27627 exceptions=9 excepted_endpoints=6517 max_delays_ns=8.31
+   SIGNOFF PASS wfe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``signoff run signoff/wfe.toml --record`` at 870f578 on that database
+(00:54 to 01:26, its own output folder) gave SIGNOFF PASS with 30 checks and
+wrote the top's row of runs/signoff.csv. Bench (15 items, 12 runs),
+coverage, mutants, gatesim, equiv, rtl, DRC, LVS, IR drop, power, routing,
+antenna, electrical, slack and the constraint checks all passed. With the
+partition's SIGNOFF PASS of the same ``make signoff`` run (30 passed), both
+levels of release 1.3 are signed off.
+
+Flat timing of the same run, func and shift alike: insertion 4.802 ns
+(limit 5.10), skew 0.645 ns (limit 0.70) and tap spread 27.1 ps at slow;
+insertion 2.102 ns, skew 0.340 ns and tap spread 9.9 ps at fast. The
+hand-off views of ``make signoff`` were written from this signed-off
+database. The one miss left is the layout figures' three H-tree nets.
+
+The picture runs/wfe_release13.png is the final stage's view of this
+database (final_all, scaled to 600 pixels).

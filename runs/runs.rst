@@ -290,3 +290,13 @@ overflow and DRC are not reached before routing, so those columns say so.
      - 0
      - 0 router markers; DRC main decks 0; LVS clean; 1 antenna net
      - 857,640 (sign-off cell area)
+   * - `release13 <release13.rst>`_ (fill stage again)
+     - wfe
+     - ee9fec1 from the routed database of the row above; record at 870f578
+     - GDS, full sign-off run with the record: SIGNOFF PASS wfe (30 checks)
+     - +0.0495 (sign-off)
+     - 0 (sign-off)
+     - +0.0117 at fast (shift mode), +0.0407 in func mode
+     - 0
+     - 0 router markers; DRC main decks 0; LVS clean; 0 antenna nets; 3 H-tree nets over their allowance below Metal5
+     - 857,725 (sign-off cell area)

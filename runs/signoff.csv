@@ -1,18 +1,18 @@
 name,figure,value
 wfe,bench_pixels_per_cycle,4
-wfe,cell_area_um2,842001
-wfe,core_area_um2,7.96456e+06
-wfe,die_area_um2,8.35253e+06
-wfe,excepted_endpoints,6423
+wfe,cell_area_um2,857725
+wfe,core_area_um2,8.00204e+06
+wfe,die_area_um2,8.39083e+06
+wfe,excepted_endpoints,6517
 wfe,exceptions,9
-wfe,hold_slack_ns,0.031957
+wfe,hold_slack_ns,0.011695
 wfe,max_delays_ns,8.31
 wfe,period_ns,8.31
-wfe,power_mw,124.067
-wfe,setup_slack_ns,0.050796
-wfe,synth_cells,28618
-wfe,timed_endpoints,27315
-wfe,wire_length_um,5.22649e+06
+wfe,power_mw,125.778
+wfe,setup_slack_ns,0.049466
+wfe,synth_cells,29280
+wfe,timed_endpoints,27627
+wfe,wire_length_um,5.21009e+06
 wfe_eco,bench_pixels_per_cycle,4
 wfe_eco,cell_area_um2,845605
 wfe_eco,core_area_um2,7.96456e+06

@@ -15,29 +15,34 @@ Runs are recorded in [runs/](runs/).
 
 ## Status
 
-The tree builds release 1.3, which is not signed off yet. Release 1.3 is revision 2 built from the RTL (the
-collision status register, applied to rtl/ in 882bbf8) with five faults at the ports mended (cf22735, 0d1844b):
-FRAME is cleared by the sequencer's start, the input buffer keeps every frame-start mark, a restart region drives
-the pixels it takes from an active slot to the newer request, STATUS.running stays up until the writeback is sent,
-and the writeback buffer holds any number of frame starts. The interface, the pixel rules and the DMA's frame-buffer
-rule changed with them (doc/interface.rst; review rows F1 to F5 and V1 to V5). ID still reads 0x57464502.
+Release 1.3 is signed off at both levels. Figures below come from the build recorded in runs/release13.rst: the
+partition and the top up to the route stage from an empty build of 0d1844b (pulled to 3d670df during the top's
+global routing), the fill stage and everything after it again at ee9fec1, the top's record at 870f578. The README
+and records are from commit 870f578 and the commit after it.
 
-`make signoff` from an empty build in a fresh clone of 0d1844b, pulled to 3d670df (testbench and documents) during
-the top's global routing (runs/release13.rst):
+Release 1.3 is revision 2 built from the RTL (the collision status register, applied to rtl/ in 882bbf8) with five
+faults at the ports mended (cf22735, 0d1844b): FRAME is cleared by the sequencer's start, the input buffer keeps
+every frame-start mark, a restart region drives the pixels it takes from an active slot to the newer request,
+STATUS.running stays up until the writeback is sent, and the writeback buffer holds any number of frame starts. The
+interface, the pixel rules and the DMA's frame-buffer rule changed with them (doc/interface.rst; review rows F1 to F5
+and V1 to V5). ID still reads 0x57464502.
 
 | Level or step | Result |
 | --- | --- |
-| `wfe_lane` | SIGNOFF PASS, 29 checks, with `--record` on the same build at 3d670df: setup +0.0748 ns, hold +0.0454 ns, 14,143 cells. The run inside `make signoff` failed its bench, because the clone still held release 1.2's testbench |
-| `wfe` | SIGNOFF FAIL, 27 passed: setup -0.0183 ns at slow (2 endpoints, the writeback queue), hold -0.0334 ns at fast (3 endpoints, u_wave5 A_BM), 2 pins over 600 fF (641.7 and 609.7 fF), 1 antenna net (ratio 328.84 against 200), record (29,280 cells against 28,618). Bench, coverage, mutants, gatesim, equiv, DRC, LVS and IR drop pass |
-| reset-sim, scan-sim, tm2-spacing, top-htree, handoff-views | pass (chains of 4,656, 4,656, 4,656 and 4,655 flops) |
-| flat-timing | FAIL on the same setup and hold paths; insertion 4.802 ns, skew 0.645 ns, tap spread 31.9 ps at slow, within their limits |
-| layout-figures | FAIL: 3 of 45 H-tree nets over their allowance below Metal5, by 0.4 to 3.6 um |
+| `wfe_lane` | SIGNOFF PASS, 30 checks inside `make signoff`; record (runs/signoff.csv) from the `--record` run on the same partition build: setup +0.0748 ns, hold +0.0454 ns, 14,143 cells, 15.18 mW |
+| `wfe` | SIGNOFF PASS, 30 checks, with `--record`: setup +0.0495 ns at slow (the writeback queue), hold +0.0117 ns at fast in shift mode (an AXI address port; +0.0407 ns in func mode), 29,280 cells, 125.78 mW, wire 5.21e6 um, no pin over its capacitance limit, no antenna net |
+| reset-sim, scan-sim, flat-timing, tm2-spacing, top-htree, handoff-views | pass: chains of 4,656, 4,656, 4,656 and 4,655 flops; insertion 4.802 ns, skew 0.645 ns, tap spread 27.1 ps at slow; partition pin spread 19 to 25 ps; the hand-off views come from the signed-off top |
+| layout-figures | FAIL: 3 of 45 H-tree nets run below Metal5 by 0.4, 3.6 and 0.4 um more than their allowance (signoff/pending, row layout_figures) |
 
-Each miss stands in signoff/pending. The route stage's electrical rounds were not timed again, which is where setup
-and hold went below zero. The timing ECO stage before fill (a2a3344) gave +0.027 ns setup and +0.041 ns hold in the
-flow's extraction on a copy of the routed database, but leaves the two capacitance pins and the antenna net, and it
-has not run inside `make signoff`. The H-tree target passed (partition pin spread 19 to 25 ps) and the hand-off
-views were written, from a top that is not signed off, so they are not for hand-off.
+The first build of release 1.3 missed setup (-0.018 ns), hold (-0.033 ns), two capacitance pins and one antenna net
+at the top: the route stage's electrical rounds were not timed again, two register outputs 1,000 um from their
+loads were over 600 fF on the routes though under it on the placement estimate, and the router joined one net's
+gate-side diodes to the gate over Metal4. The fill stage's timing ECO (flow/wfe/timing_eco.tcl) now splits the
+drivers over their limit on the extracted routes, repairs setup and hold there, and puts antenna diodes under the
+violating wire; it added 5 cells and one diode and routed 12 nets again with 0 router markers.
+
+Open: the three H-tree nets join two delay buffers 20 to 23 um apart in the channel at x = 1,664 um, and the router
+joins them on Metal4 although the fill stage gives each a TopMetal1 trunk guide; the cause is not found.
 
 The bench of release 1.3 passes 12 runs at both levels, with coverage of 99.86% of lines and 99.45% of branches at
 the top (100% in the partition) and mutants caught 26 of 30 at the top (18 of 20 in control) and 27 of 30 in the
@@ -45,7 +50,7 @@ partition (20 of 20). Each new check was seen to fail on the RTL before the mend
 stop check's own cycle (AXI writes land on aclk edges), the 15-cycle underrun figure and the status latencies of
 doc/interface.rst, section Registers, which were read from the RTL.
 
-Release 1.2 stays the signed-off release (below). Its ECO's patches and scripts (eco/, flow/wfe_eco/,
+Release 1.2 was signed off before it (below). Its ECO's patches and scripts (eco/, flow/wfe_eco/,
 scripts/eco_checks.mk, signoff/wfe_eco.toml) are outside the build and CI, and they run at commit 8d67ecd.
 
 ## Sign-off of releases 1.1 and 1.2
