@@ -347,17 +347,18 @@ Read stream
 
 A word is taken at a rising edge of ``clk`` where ``fb_rd_valid`` and
 ``fb_rd_ready`` are both high. ``fb_rd_ready`` is high while the engine
-runs, from its start to its stop, out of reset, while its buffer has room
-and holds fewer than two words with ``fb_rd_sof``. Only a misframed stream
-puts two such words in the buffer, and every one of them starts a frame
-(see Errors). ``fb_rd_ready`` comes from a register and does not depend on
-``fb_rd_valid``, so up to three words can still be taken after a cause
-appears. The DMA sends the frame's words in order, line by line,
+runs, from its start to its stop, out of reset, while its buffer holds fewer
+than 1,022 words and fewer than two words with ``fb_rd_sof``. Only a
+misframed stream puts two such words in the buffer, and every one of them
+starts a frame (see Errors). ``fb_rd_ready`` comes from a register and does
+not depend on ``fb_rd_valid``, so up to three words can still be taken after
+a cause appears. The DMA sends the frame's words in order, line by line,
 ACTIVE_LINES x ACTIVE_WORDS words a frame, with ``fb_rd_sof`` on word 0
-only. The buffer holds 1,024 words. The DMA must
-finish writing back a pixel's word before it reads that pixel again in the
-next frame, and the minimum frame of 2,400 words leaves its own write queue
-340 words.
+only. The buffer holds 1,024 words, and one that has stopped taking words
+holds 1,022 to 1,024 of them, depending on the gaps in the stream. The DMA
+must finish writing back a pixel's word before it reads that pixel again in
+the next frame, and the minimum frame of 2,400 words leaves its own write
+queue 340 words.
 
 Writeback stream
 ----------------

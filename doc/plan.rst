@@ -251,9 +251,9 @@ can have many, and each must start a frame. So ``fb_rd_ready`` falls while
 two are held. The ready register sees the list three cycles late, so two
 more can arrive, and the list holds four.
 
-The sequencer drains at most one word per cycle, so a full input buffer
-covers at least 1,024 cycles of DMA stall, which is 1,024 / 832 = 1.23
-lines.
+The sequencer drains at most one word per cycle, so an input buffer that
+has stopped taking words covers at least 1,022 cycles of DMA stall, which is
+1,022 / 832 = 1.23 lines.
 
 About 2,060 words can be in flight between the DMA's read and its
 writeback: 1,024 in the input buffer, 1,024 in the writeback buffer, and
